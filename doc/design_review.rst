@@ -1,0 +1,92 @@
+Chinhoyi-PME design review
+==========================
+
+The *Chinhoyi-PME plan* was reviewed before any design work, by reviewers who had no part in it and were given only the requirements and the plan.
+They worked concrete cases through it, in ordinary operation, at limits, errors and mode changes, and against its budgets, and reported only faults that they could show with a failing case.
+The plan was corrected for each finding below, and the last column names the testbench run or flow run that covers the fix.
+Runs of the testbench are named by their arguments (``test=boundary``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 27 8 26 19
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1. An AXI-Lite access can wait without bound behind lookups.
+     - Bank 0 holds prefix 00 00 00 00 with a full mask and the payload is all zeros. Every word hits and reads the lower suffix SRAM pair, so with back-to-back packets a suffix write waits as long as the traffic lasts (about 2,300 cycles for a 9 KB payload) and blocks every later access.
+     - serious
+     - After 16 cycles of waiting, ingress takes ``pl_ready`` low for one cycle and the banks hold both lanes (``bc_hold``), which frees every lookup port within 12 cycles. An access waits about 28 cycles at most, and latency grows to 18 at most.
+     - ``test=axi_collide``, with a hit on every word while suffix and rule entries are written and counters read, each access checked against the bound
+   * - R2. An asynchronously asserted reset lets a port accept a word that is then lost.
+     - ``core_rst_n`` falls at 10.3 ns and the logic is cleared at the 11 ns edge, while ``pl_ready`` comes from a synchronous-reset flop and is still high. Upstream counts the word as sent. AXI-Lite has the same fault, and ASAP7 has no scan flop with an asynchronous reset.
+     - serious
+     - Each reset is asserted and released through two plain scan flops. The first stage takes the domain's ready and valid outputs low and the second resets the logic.
+     - ``test=reset_core``, ``test=reset_axi`` and ``test=reset_pb``, each reset alone in mid-traffic, with an access in the first cycle after it ends and an assertion that no handshake completes during it
+   * - R3. Tables can be read before they are written, and registers behind clock gates miss the reset.
+     - After power-up a random prefix matches, reads a random suffix entry and rule, and increments a random counter. A prefix word's gate enable is low during reset, so its synchronous reset never arrives.
+     - serious
+     - An all-zero mask turns a prefix off, and masks reset to zero through the gate enable. Suffix and rule entries carry a valid bit, and the specification states the order in which software programs the tables.
+     - Gate-level simulation from random states (traffic before any table is written gives verdicts without hits), and the four-state simulation (no control output unknown after reset)
+   * - R4. AXI-Lite counter accesses collide with increments.
+     - An increment reads counter X at edge t and writes it at t+1, and an AXI-Lite clear writes X at t+1 on the same write port, so one write is lost. A read of the low word 0xFFFFFFFF, then an increment, then a read of the high word is wrong by 2\ :sup:`32`.
+     - serious
+     - Counter accesses take a slot of their own in the read-modify-write pipeline, with forwarding. Reading the low word captures all 64 bits.
+     - ``test=axi_collide``, clearing and reading a counter that is incremented every cycle, checked against the reference model
+   * - R5. Bytes of the previous packet can complete a prefix.
+     - Packet A ends with "x A B" and packet B starts with "C D e f". B's first window holds "ABCD" at lane 1, and B reports a signature that it does not contain. Stale bytes past ``pl_bytes`` match the same way.
+     - serious
+     - Each window and history byte carries a valid bit, cleared at ``pl_sop``. Bytes past ``pl_bytes`` are never valid.
+     - ``test=boundary``, with prefixes split across packets and across the unused bytes of a partial last word
+   * - R6. A drain of variable length lets packets finish out of order.
+     - Packet P has a hit in its last word, whose compare waits 8 drain shifts, so its event and ``ev_done`` leave at edge 11. A one-word packet Q without hits would be done at about edge 6, so the result partition would close P without its hit and charge the hit to Q.
+     - serious
+     - Each lane drains for 8 shifts after its last word, ``ev_done`` leaves 11 cycles after the last word, and a lane is free 8 cycles after it. Events carry a packet tag that the result partition checks.
+     - ``test=boundary``, with a packet that hits in its last word followed by a one-word packet without hits, both verdicts checked
+   * - R7. The hit list cannot be read from one packet under traffic.
+     - Reading 16 entries over AXI-Lite takes at least 128 ns, while 16-word packets bring a new verdict every 17 ns, so the entries come from several packets.
+     - serious
+     - A write to ``SNAPSHOT`` freezes a copy of the latest hit list with its sequence number.
+     - ``test=snapshot``, during 16-word traffic, with the copy compared against one verdict of the model
+   * - R8. B0 has no hold headroom at macro inputs.
+     - A staging flop driving ``wd_in`` of a ``fakeram_256x128`` at FF arrives about 56 ps after the clock, against 50 ps of hold and 10 ps of B0 uncertainty. About 550 such pins in a bank and 1,200 in the result partition would each need a buffer, against 4% allowances of 1,120 and 720 instances.
+     - serious
+     - A0 repairs hold at macro inputs and partition inputs with B0's 10 ps.
+     - B0 ECO run (not run yet), counting the added, resized and moved instances of each level against 4% and 2%
+   * - R9. The plan had no clock latency budget between the partitions and the top.
+     - A bank's own tree is about 110 to 145 ps at FF. A top register clocked at the partition pin misses hold by about 55 ps on each of about 430 boundary bits, which would take about 1,700 hold buffers, more than the top's 8% share.
+     - serious
+     - Each partition's insertion delay is a design figure recorded with its timing views, and the top's tree clocks its boundary registers at the partitions' register arrival.
+     - Flat timing at FF (not run yet), with boundary hold slack and the top's share of hold buffers
+   * - R10. ``ICGx1`` cannot drive a 32-flop prefix word.
+     - About 17 fF of load gives about 245 ps of clock transition at SS, against 100 ps for clock nets and 60 ps at typical in sign-off.
+     - minor
+     - Each prefix word uses ``ICGx4``, or two gates.
+     - Placement of ``pme_bank``, with clock transition in the bank's timing report
+   * - R11. A bank's north end is denser than planned.
+     - In the reviewed floorplan the prefix array needs about 2,500 um² of cells in a north end of about 4,600 um² (54% at 48 prefixes, 63% at 56), while the column between the SRAMs stays near 20%.
+     - minor
+     - The prefix array also takes the upper part of the column, under a density cap.
+     - Placement of ``pme_bank``, with its density and global-route overflow maps
+   * - R12. Very short packets sent back to back run below 781.25 Mwords/s.
+     - Two lanes allow at most two packets in n + 8 cycles, so 4-word packets reach 667 to 727 Mwords/s. A 25GbE port never delivers them that fast.
+     - minor
+     - The throughput workload uses packets of 16 to 375 words, and the specification states the rate for shorter ones.
+     - ``test=workload``, with its throughput figure
+   * - R13. A short signature at the end of a packet has no hash bytes.
+     - A prefix that ends at the packet's last byte has no following bytes to hash, so its suffix entry can't be found.
+     - minor
+     - Missing hash bytes read as zero, and a tail shorter than two bytes is stored under all eight hash values.
+     - ``test=boundary``, with such signatures ending at the last byte
+   * - R14. The rule table cannot take 32-bit writes, and no entry can be withdrawn under traffic.
+     - A 128-bit rule written 32 bits at a time into a macro without a write mask overwrites the other 96 bits.
+     - minor
+     - Entries wider than 32 bits are written from a staging register and read into a capture register. Suffix and rule entries carry a valid bit.
+     - ``test=axi_collide`` and ``test=random,seed=N``, writing, reading and withdrawing entries under traffic
+   * - R15. ``pl_bytes`` cannot express an empty payload.
+     - A packet of one word with no valid byte has no encoding, since 0 means four bytes.
+     - minor
+     - The specification states that every packet carries at least one byte.
+     - ``test=boundary``, with one-byte packets
