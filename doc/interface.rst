@@ -204,7 +204,7 @@ A shorter packet can hold the input for up to 8 cycles when both lanes are busy;
 The stated rate of 781.25 Mwords/s applies to packets of 16 words (64 bytes) or more.
 
 The result partition ends in a verdict FIFO of 8 entries.
-While ``vd_ready`` is low the verdicts queue there, and the input accepts no new packet once the verdicts that it holds and the packets in flight would fill it.
+While ``vd_ready`` is low the verdicts queue there. The input starts no new packet while the verdicts held and the packets accepted without a verdict number 6 or more, because two more packets can start before the input sees the signal. So at most 8 are ever outstanding, and every accepted packet finds room.
 
 AXI4-Lite port
 --------------

@@ -32,14 +32,20 @@ module pme_axi_slave (
   input  wire [31:0] xfer_rdata
 );
 
-  reg write_ready_q;
-  reg read_ready_q;
-  reg bvalid_q;
-  reg rvalid_q;
+  reg        address_held;
+  reg        data_held;
+  reg        read_held;
+  reg        address_ready_q;
+  reg        data_ready_q;
+  reg        read_ready_q;
+  reg        bvalid_q;
+  reg        rvalid_q;
+  reg [19:0] write_addr;
+  reg [19:0] read_addr;
 
   // Port outputs
-  assign axi_awready = write_ready_q & port_enable;
-  assign axi_wready = write_ready_q & port_enable;
+  assign axi_awready = address_ready_q & port_enable;
+  assign axi_wready = data_ready_q & port_enable;
   assign axi_arready = read_ready_q & port_enable;
   assign axi_bvalid = bvalid_q & port_enable;
   assign axi_rvalid = rvalid_q & port_enable;
@@ -47,30 +53,54 @@ module pme_axi_slave (
   assign axi_rresp = 2'b00;
 
   // Handshakes
-  wire write_accept = axi_awready & axi_awvalid & axi_wvalid;
+  wire address_accept = axi_awready & axi_awvalid;
+  wire data_accept = axi_wready & axi_wvalid;
   wire read_accept = axi_arready & axi_arvalid;
   wire write_done = axi_bvalid & axi_bready;
   wire read_done = axi_rvalid & axi_rready;
 
-  // Raise ready only for a request that is already waiting, so that an address is never taken without its data.
-  // Wait for the bridge to be idle as well, since it may still be finishing an access from before an AXI reset.
-  wire idle = ~xfer_req & ~bvalid_q & ~rvalid_q & ~write_ready_q & ~read_ready_q;
-  wire can_start = idle & ~xfer_busy & ~xfer_ack & core_ready;
-  wire write_waiting = axi_awvalid & axi_wvalid;
+  // Start an access once the bridge is idle; it may still be finishing one from before an AXI reset.
+  // A write goes first when a write and a read are both held.
+  wire idle = ~xfer_req & ~bvalid_q & ~rvalid_q & ~xfer_busy & ~xfer_ack;
+  wire address_full = address_held | address_accept;
+  wire data_full = data_held | data_accept;
+  wire read_full = read_held | read_accept;
+  wire start_write = idle & address_held & data_held;
+  wire start_read = idle & read_held & ~(address_held & data_held);
+
+  wire address_held_next = address_full & ~start_write;
+  wire data_held_next = data_full & ~start_write;
+  wire read_held_next = read_full & ~start_read;
+
+  // Ready registers follow the core's reset also while the AXI domain is in reset,
+  // so that a transfer can complete in the first cycle after the reset ends.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      address_ready_q <= core_ready;
+      data_ready_q <= core_ready;
+      read_ready_q <= core_ready;
+    end else begin
+      address_ready_q <= ~address_held_next & core_ready;
+      data_ready_q <= ~data_held_next & core_ready;
+      read_ready_q <= ~read_held_next & core_ready;
+    end
+  end
 
   // Control
   always @(posedge clk) begin
     if (!rst_n) begin
-      write_ready_q <= 1'b0;
-      read_ready_q <= 1'b0;
+      address_held <= 1'b0;
+      data_held <= 1'b0;
+      read_held <= 1'b0;
       xfer_req <= 1'b0;
       bvalid_q <= 1'b0;
       rvalid_q <= 1'b0;
     end else begin
-      write_ready_q <= can_start & write_waiting;
-      read_ready_q <= can_start & ~write_waiting & axi_arvalid;
+      address_held <= address_held_next;
+      data_held <= data_held_next;
+      read_held <= read_held_next;
 
-      if (write_accept | read_accept)
+      if (start_write | start_read)
         xfer_req <= 1'b1;
       else if (xfer_ack)
         xfer_req <= 1'b0;
@@ -87,15 +117,24 @@ module pme_axi_slave (
     end
   end
 
-  // Access held for the bridge
+  // Held requests
   always @(posedge clk) begin
-    if (write_accept) begin
-      xfer_write <= 1'b1;
-      xfer_addr <= axi_awaddr;
+    if (address_accept)
+      write_addr <= axi_awaddr;
+    if (data_accept)
       xfer_wdata <= axi_wdata;
-    end else if (read_accept) begin
+    if (read_accept)
+      read_addr <= axi_araddr;
+  end
+
+  // Access handed to the bridge
+  always @(posedge clk) begin
+    if (start_write) begin
+      xfer_write <= 1'b1;
+      xfer_addr <= write_addr;
+    end else if (start_read) begin
       xfer_write <= 1'b0;
-      xfer_addr <= axi_araddr;
+      xfer_addr <= read_addr;
     end
   end
 

@@ -44,7 +44,7 @@ module pme_verdict_fifo (
       vd_valid <= valid_next;
       stored <= stored_next;
       claimed <= claimed_held - {3'd0, pop};
-      rs_hold <= pop ? (claimed_held >= 4'd6) : (claimed_held >= 4'd5);
+      rs_hold <= pop ? (claimed_held >= 4'd7) : (claimed_held >= 4'd6);
       if (from_store)
         read_pointer <= (read_pointer == 3'd6) ? 3'd0 : read_pointer + 3'd1;
       if (to_store)
