@@ -1,0 +1,114 @@
+{
+  "top": "pme_top",
+  "files": [
+    "rtl/pme_axi_slave.v",
+    "rtl/pme_bank.v",
+    "rtl/pme_bank_regs.v",
+    "rtl/pme_bank_window.v",
+    "rtl/pme_clock_gate.v",
+    "rtl/pme_counters.v",
+    "rtl/pme_hit_list.v",
+    "rtl/pme_ingress.v",
+    "rtl/pme_pass_stage.v",
+    "rtl/pme_prefix_array.v",
+    "rtl/pme_prefix_regs.v",
+    "rtl/pme_prio_enc.v",
+    "rtl/pme_reg_bridge.v",
+    "rtl/pme_reset_sync.v",
+    "rtl/pme_result.v",
+    "rtl/pme_result_regs.v",
+    "rtl/pme_rule_lookup.v",
+    "rtl/pme_sram_128x64_2p.v",
+    "rtl/pme_sram_256x128.v",
+    "rtl/pme_suffix_compare.v",
+    "rtl/pme_suffix_lookup.v",
+    "rtl/pme_top.v",
+    "rtl/pme_verdict_fifo.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "pb_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "pb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "pme_tb",
+    "files": [
+      "model/pme_model.sv",
+      "tb/pme_tb_pkg.sv",
+      "tb/pme_bench.sv",
+      "tb/pme_tb_if.sv",
+      "tb/pme_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_pb",
+      "+test=axi_collide",
+      "+test=boundary",
+      "+test=backpressure",
+      "+test=snapshot",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/pme_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "pme_bank",
+    "pme_result"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/pme_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_mwps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Deep Packet Filter Design for Reconfigurable Devices"
+    ]
+  }
+}

@@ -1,0 +1,53 @@
+# Slice top
+include = "signoff/pme_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/pme_top/synth.v"
+def = "build/pme_top/final.def"
+gds = "build/pme_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pme_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pme_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "pme_bank"
+lef = "build/pme_bank/views/pme_bank.lef"
+gds = "build/pme_bank/final.gds"
+lib = { slow = "build/pme_bank/views/pme_bank_ss.lib", fast = "build/pme_bank/views/pme_bank_ff.lib" }
+
+[[macro]]
+name = "pme_result"
+lef = "build/pme_result/views/pme_result.lef"
+gds = "build/pme_result/final.gds"
+lib = { slow = "build/pme_result/views/pme_result_ss.lib", fast = "build/pme_result/views/pme_result_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axi_rst_n", "pb_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted and released through two flip-flops on its own clock"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wstrb", "scan_mode"]
+reason = "byte strobes are ignored by the specification, and scan_mode has no function with muxed scan flops and no asynchronous resets"
