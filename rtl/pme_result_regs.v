@@ -97,13 +97,18 @@ module pme_result_regs (
     end
   end
 
-  // Stage and capture rules
-  always @(posedge clk) begin
-    if (write_now & select_rule_data)
-      rule_data[32 * request_address[3:2] +: 32] <= request_data;
-    else if (rule_done & ~rule_write)
-      rule_data <= rule_read_data;
-  end
+  // Stage and capture rules, one word at a time by decoded enable
+  genvar word;
+  generate
+    for (word = 0; word < 4; word = word + 1) begin : g_rule_word
+      always @(posedge clk) begin
+        if (write_now & select_rule_data & (request_address[3:2] == word))
+          rule_data[32 * word +: 32] <= request_data;
+        else if (rule_done & ~rule_write)
+          rule_data[32 * word +: 32] <= rule_read_data[32 * word +: 32];
+      end
+    end
+  endgenerate
 
   // High word of the last counter read
   reg [31:0] count_high;

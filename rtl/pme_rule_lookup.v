@@ -174,9 +174,18 @@ module pme_rule_lookup (
     end
   end
 
+  // Write one descriptor slot by decoded enable
+  genvar slot;
+  generate
+    for (slot = 0; slot < 4; slot = slot + 1) begin : g_slot
+      always @(posedge clk) begin
+        if (packet_valid & (write_pointer[1:0] == slot))
+          descriptors[28 * slot +: 28] <= {packet_seq, packet_class};
+      end
+    end
+  endgenerate
+
   always @(posedge clk) begin
-    if (packet_valid)
-      descriptors[28 * write_pointer[1:0] +: 28] <= {packet_seq, packet_class};
     hit_action <= actions;
     hit_rule <= rule_ids;
     hit_offset <= offsets;
