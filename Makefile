@@ -1,0 +1,178 @@
+# Chinhoyi-PME build
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := all
+
+# Runs repeat exactly only at a fixed thread count
+THREADS = 8
+
+LEVELS = pme_bank pme_result pme_top
+LEVEL ?= pme_bank
+BUILD ?= build/$(LEVEL)
+
+# Kit
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
+LIB_DIR       = $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF      = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SET_RC_TCL    = $(PLATFORM_DIR)/setRC.tcl
+TRACKS_TCL    = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+SIGNOFF_SDC_DIR = /opt/signoff
+
+VTS        = LVT RVT SLVT
+vt_tag     = $(patsubst %VT,%,$(1))
+corner_libs = $(foreach vt,$(VTS),$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
+  AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  SEQ_$(vt)_$(1)_nldm_220123.lib))
+SS_LIBS   = $(call corner_libs,SS)
+TT_LIBS   = $(call corner_libs,TT)
+FF_LIBS   = $(call corner_libs,FF)
+CELL_LEFS = $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+
+# Flops without a scan twin, latches and the platform's crowded small cells
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
+
+# RTL files of a level, as its design description lists them
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+# Level settings
+include flow/$(LEVEL).mk
+KIT_MACRO_LIBS = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+KIT_MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+MACRO_LIBS = $(KIT_MACRO_LIBS) $(VIEW_LIBS)
+MACRO_LEFS = $(KIT_MACRO_LEFS) $(VIEW_LEFS)
+
+export LEVEL THREADS PLATFORM_DIR TECH_LEF SET_RC_TCL TRACKS_TCL SIGNOFF_SDC_DIR DONT_USE
+export SS_LIBS TT_LIBS FF_LIBS CELL_LEFS MACRO_LIBS MACRO_LEFS
+
+# Content stamps: a stage reruns when the hash of its inputs changes
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Synthesis
+SYNTH_INPUTS = $(SOURCES) $(SDC_FUNC) $(SYNTH_SCRIPT) constraints/common.sdc
+
+$(BUILD)/synth.stamp: FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(TOP) $(PARAMETERS) $(BLACKBOXES) $(VTS) $(DONT_USE) $(MACROS))
+
+$(BUILD)/synth.v: $(BUILD)/synth.stamp
+	@echo "synth: $(LEVEL)"
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(BUILD) SYNTH_SDC=$(SDC_FUNC) \
+	SYNTH_LIBS="$(SS_LIBS)" SYNTH_MACRO_LIBS="$(KIT_MACRO_LIBS)" SYNTH_LEFS="$(CELL_LEFS) $(KIT_MACRO_LEFS)" \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_PARAMETERS="$(PARAMETERS)" SYNTH_BLACKBOXES="$(BLACKBOXES)" \
+	SYNTH_SOURCES="$(SOURCES)" \
+	$(synthesize) 2>&1 | tee $(BUILD)/synth.log
+
+# Layout stages, each from the database of the one before
+
+1_floorplan_INPUTS    = $(BUILD)/synth.v flow/floorplan.tcl flow/$(LEVEL).floorplan.tcl
+2_scan_swap_INPUTS    = $(BUILD)/1_floorplan.odb flow/scan_swap.tcl
+3_power_INPUTS        = $(BUILD)/2_scan_swap.odb flow/power.tcl flow/$(LEVEL).power.tcl
+4_global_place_INPUTS = $(BUILD)/3_power.odb flow/global_place.tcl $(wildcard flow/$(LEVEL).place.tcl)
+5_scan_stitch_INPUTS  = $(BUILD)/4_global_place.odb flow/scan_stitch.tcl
+6_detail_place_INPUTS = $(BUILD)/5_scan_stitch.odb flow/detail_place.tcl
+script_of = $(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1))
+FLOW_COMMON = flow/open.tcl flow/checks.tcl flow/$(LEVEL).mk $(SDC_FUNC) constraints/common.sdc $(LEVEL_INPUTS)
+
+$(BUILD)/1_floorplan.stamp: $(BUILD)/synth.v $(LEVEL_INPUTS)
+$(BUILD)/2_scan_swap.stamp: $(BUILD)/1_floorplan.odb
+$(BUILD)/3_power.stamp: $(BUILD)/2_scan_swap.odb
+$(BUILD)/4_global_place.stamp: $(BUILD)/3_power.odb
+$(BUILD)/5_scan_stitch.stamp: $(BUILD)/4_global_place.odb
+$(BUILD)/6_detail_place.stamp: $(BUILD)/5_scan_stitch.odb
+$(BUILD)/reports.stamp $(BUILD)/abstract.stamp: $(BUILD)/6_detail_place.odb
+
+$(BUILD)/%.stamp: FORCE
+	$(call stamp,$($*_INPUTS) $(FLOW_COMMON),$(LAYOUT_SETTINGS) $(VTS) $(DONT_USE) $(MACROS) $(MACRO_LEFS))
+
+$(BUILD)/%.odb: $(BUILD)/%.stamp
+	@echo "layout: $(LEVEL) $*"
+	STAGE=$* BUILD_DIR=$(BUILD) SDC_FUNC=$(SDC_FUNC) $(LAYOUT_SETTINGS) \
+	$(pnr) flow/$(call script_of,$*).tcl 2>&1 | tee $(BUILD)/$*.log
+
+# Reports of the placed level
+$(BUILD)/reports.stamp: FORCE
+	$(call stamp,$(BUILD)/6_detail_place.odb flow/reports.tcl $(FLOW_COMMON) $(SDC_SHIFT),$(LAYOUT_SETTINGS))
+
+$(BUILD)/reports/func/timing.rpt: $(BUILD)/reports.stamp
+	@echo "reports: $(LEVEL)"
+	for mode in shift func; do \
+	  MODE=$$mode BUILD_DIR=$(BUILD) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) $(LAYOUT_SETTINGS) \
+	  $(pnr) flow/reports.tcl 2>&1 | tee $(BUILD)/reports_$$mode.log; \
+	done
+
+# Run a script of your own on the placed level, as the reports do
+.PHONY: script
+script:
+	MODE=func BUILD_DIR=$(BUILD) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) $(LAYOUT_SETTINGS) \
+	$(pnr) $(SCRIPT)
+
+# Picture from the placed DEF
+$(BUILD)/layout.png: $(BUILD)/reports/func/timing.rpt flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD) openroad -no_init -no_splash -exit flow/picture.tcl \
+	  2>&1 | tee $(BUILD)/picture.log
+
+# Abstract views of a placed partition
+$(BUILD)/abstract.stamp: FORCE
+	$(call stamp,$(BUILD)/6_detail_place.odb flow/abstract.tcl $(FLOW_COMMON),$(LAYOUT_SETTINGS))
+
+$(BUILD)/views/$(TOP).lef: $(BUILD)/abstract.stamp
+	@echo "abstract: $(LEVEL)"
+	for corner in SS TT FF; do \
+	  CORNER=$$corner BUILD_DIR=$(BUILD) SDC_FUNC=$(SDC_FUNC) $(LAYOUT_SETTINGS) \
+	  $(pnr) flow/abstract.tcl 2>&1 | tee $(BUILD)/abstract_$$corner.log; \
+	done
+
+# Equivalence of the netlist after global placement with the RTL
+comma := ,
+space := $(subst ,, )
+EQUIV_DIR = $(realpath build)/$(LEVEL)/equiv
+
+equiv: $(BUILD)/4_global_place.odb
+	@echo "equivalence: $(LEVEL)"
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	STAGE=4_global_place BUILD_DIR=$(BUILD) NETLIST=$(EQUIV_DIR)/in/net.v $(pnr) flow/netlist.tcl
+	$(call equivalence_check,$(EQUIV_DIR))
+
+# Targets of one level
+.PHONY: synth floorplan place picture abstract equiv ci-place clean-level
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/3_power.odb
+place: $(BUILD)/reports/func/timing.rpt
+picture: $(BUILD)/layout.png
+abstract: $(BUILD)/views/$(TOP).lef
+clean-level:
+	rm -rf $(BUILD)
+
+# Bank through global placement, as CI runs it
+ci-place:
+	$(MAKE) LEVEL=pme_bank equiv
+
+# Every level placed and drawn; the top builds the partitions' views first
+.PHONY: all
+all:
+	$(MAKE) LEVEL=pme_bank place picture
+	$(MAKE) LEVEL=pme_result place picture
+	$(MAKE) LEVEL=pme_top place picture
+
+# Targets by level name
+define level_targets
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) picture-$(1) abstract-$(1)
+synth-$(1) floorplan-$(1) place-$(1) picture-$(1) abstract-$(1):
+	$$(MAKE) LEVEL=$(1) $$(firstword $$(subst -, ,$$@))
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))

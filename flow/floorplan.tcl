@@ -1,0 +1,48 @@
+# Floorplan
+
+source flow/open.tcl
+source flow/checks.tcl
+check_constraints
+
+# Measure the cell area with every flop counted as its scan twin
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set name [$master getName]
+  if {[regsub {^DFF([HL])QN(x[0-9])} $name {SDF\1\2} twin_name]} {
+    set master [[ord::get_db] findMaster $twin_name]
+  }
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+puts "floorplan: [format %.1f $cell_area] um2 of standard cells with scan"
+
+# Snap sizes to the rows and to the tracks of the SRAM pins
+set site_width  0.054
+set row_height  0.270
+set macro_pitch 2.160
+proc snap_up {value step} {
+  expr {ceil($value / $step - 1e-9) * $step}
+}
+
+# Place the level's outline, macros, blockages and pins
+source flow/$::env(LEVEL).floorplan.tcl
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN_LAYER)-$::env(MAX_LAYER)
+
+# Put taps within reach of every cell and cut the rows in the macro halos
+set tap TAPCELL_ASAP7_75t_R
+tapcell -distance 20 -tapcell_master $tap -endcap_master $tap \
+  -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
+
+check_macros
+
+# Report the floorplan
+set core [$block getCoreArea]
+set die [$block getDieArea]
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um" \
+  [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] \
+  [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
+
+write_db $build/1_floorplan.odb

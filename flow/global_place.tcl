@@ -1,0 +1,37 @@
+# Global placement
+
+source flow/open.tcl
+source flow/checks.tcl
+check_constraints
+
+# Place what the level puts by hand
+set level_place flow/$::env(LEVEL).place.tcl
+if {[file exists $level_place]} {
+  source $level_place
+}
+
+# Spread the cells for timing and for routes
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+# Drop the density caps once the cells are spread, since the legalizer takes the taps under them for misplaced
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# Let the legalizer move the cells put by hand as little as it must
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Join the supplies of the cells that placement added
+global_connect
+
+check_constraints
+check_macros
+check_supplies
+write_db $build/4_global_place.odb
+write_def $build/4_global_place.def

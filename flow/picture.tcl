@@ -1,0 +1,13 @@
+# Layout picture
+
+set build $::env(BUILD_DIR)
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+read_def $build/6_detail_place.def
+
+# Draw cells, macros, pins and the grid without routing tracks
+gui::set_display_controls "Tracks/*" visible false
+gui::set_display_controls "Misc/Instances/*" visible true
+save_image -resolution 0.1 $build/layout.png

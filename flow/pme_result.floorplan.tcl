@@ -1,0 +1,80 @@
+# Result partition outline, SRAMs and pins
+
+# Find the rule tables and the counter register files
+set tables {}
+set counters {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    fakeram_256x128    { lappend tables [$inst getName] }
+    fakeregfile_128x64 { lappend counters [$inst getName] }
+  }
+}
+set tables [lsort -dictionary $tables]
+set counters [lsort -dictionary $counters]
+if {[llength $tables] != 4 || [llength $counters] != 8} {
+  error "floorplan: the result partition needs 4 rule tables and 8 register files"
+}
+
+# Size the core: rule tables as the bank's SRAMs, register files at the north end
+set table_master [[ord::get_db] findMaster fakeram_256x128]
+set table_width  [expr {[$table_master getWidth] / double($dbu)}]
+set table_height [expr {[$table_master getHeight] / double($dbu)}]
+set counter_master [[ord::get_db] findMaster fakeregfile_128x64]
+set counter_width  [expr {[$counter_master getWidth] / double($dbu)}]
+set counter_height [expr {[$counter_master getHeight] / double($dbu)}]
+set halo   $::env(MACRO_HALO)
+set margin $macro_pitch
+set core_width [snap_up [expr {2 * $table_width + $::env(LOGIC_COLUMN)}] [expr {4 * $site_width}]]
+set blocked [expr {2 * ($table_width + $halo) * (2 * $table_height + $halo) +
+  4 * (2 * $counter_width + 2 * $halo) * ($counter_height + $halo)}]
+set free [expr {$cell_area * 100.0 / $::env(CORE_UTILIZATION)}]
+# Register files sit on the rule tables, since a thin gap between them only crowds the router; the north strip above them
+# is kept 10 um or more for the pins and the counter logic.
+set least_height [expr {2 * $table_height + 2 * $counter_height + 10}]
+set core_height [snap_up [expr {max(($free + $blocked) / $core_width, $least_height)}] $macro_pitch]
+set die_width  [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $::env(TRACKS_TCL)
+
+# Stack the rule tables in two columns at the south end, pin edges facing the logic column
+set west_x $margin
+set east_x [expr {$margin + $core_width - $table_width}]
+foreach name $tables slot {0 1 2 3} {
+  set y [expr {$margin + ($slot % 2) * $table_height}]
+  if {$slot < 2} {
+    place_macro -macro_name $name -location [list $west_x $y] -orientation MY -exact
+  } else {
+    place_macro -macro_name $name -location [list $east_x $y] -orientation R0 -exact
+  }
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# Set the register files in two rows of four on the rule tables: the outer ones flush with the
+# die edges and a back-to-back pair in the middle, so that two pin edges face each channel
+set channel [expr {floor(($core_width - 4 * $counter_width) / 2 / $site_width) * $site_width}]
+set row_x [list $margin [expr {$margin + $counter_width + $channel}] \
+  [expr {$margin + 2 * $counter_width + $channel}] [expr {$margin + $core_width - $counter_width}]]
+set row_orientation {MY R0 MY R0}
+set base_y [expr {$margin + 2 * $table_height}]
+foreach name $counters slot {0 1 2 3 4 5 6 7} {
+  set y [expr {$base_y + ($slot / 4) * $counter_height}]
+  place_macro -macro_name $name -location [list [lindex $row_x [expr {$slot % 4}]] $y] \
+    -orientation [lindex $row_orientation [expr {$slot % 4}]] -exact
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# Put register bus, descriptor, clock, reset and rs_hold north, verdict and scan south,
+# the west banks' events west and the east banks' events east
+proc port_names {patterns} {
+  lmap port [get_ports $patterns] { get_full_name $port }
+}
+set north_y [expr {$margin + 2 * $table_height + 2 * $counter_height + $halo}]
+set top_edge [expr {$margin + $core_height}]
+set_io_pin_constraint -region top:* -pin_names [port_names {rb_* pk_* core_clk core_rst_n rs_hold}]
+set_io_pin_constraint -region bottom:* -pin_names [port_names {vd_* scan_*}]
+set_io_pin_constraint -region left:$north_y-$top_edge -pin_names [port_names {ev0_* ev1_*}]
+set_io_pin_constraint -region right:$north_y-$top_edge -pin_names [port_names {ev2_* ev3_*}]
+place_pins -hor_layers M4 -ver_layers M5

@@ -1,0 +1,45 @@
+# Result partition settings
+
+TOP        = pme_result
+SOURCES   ?= $(call design_files,designs/pme_result.json)
+PARAMETERS =
+BLACKBOXES =
+MACROS     = fakeram_256x128 fakeregfile_128x64
+SDC_FUNC   = constraints/pme_result.func.sdc
+SDC_SHIFT  = constraints/pme_result.shift.sdc
+CLOCKS     = core_clk
+
+# Floorplan
+# The counter pipeline and hit list are denser than the bank's logic, so the start is 54%.
+CORE_UTILIZATION = 54
+# Logic column between the pin edges of the two rule table columns
+LOGIC_COLUMN = 28
+# Room for the router to reach the SRAM pins and for the taps beside them
+MACRO_HALO = 2
+
+# Power grid
+# Upright M5 straps carry the rails to the top's M6 straps; 0.8% of drop is the partition's share.
+STRAP_WIDTH = 0.216
+STRAP_PITCH = 5.4
+
+# Routing layers
+# The top routes over the partitions from M6 up.
+MIN_LAYER = M2
+MAX_LAYER = M5
+
+# Placement
+# Near the utilization, with room for the scan and repair cells that follow
+PLACE_DENSITY = 0.72
+# Keep data slew near 140 ps ahead of the tree and the B0 limit of 120 ps
+SLEW_MARGIN = 20
+# Room for the clock tree and the routes still to come
+SETUP_MARGIN = 20
+
+# Scan
+# Four chains on core_clk, numbered as the level's scan ports
+SCAN_CHAINS = core_clk:0 core_clk:1 core_clk:2 core_clk:3
+
+LAYOUT_SETTINGS = CORE_UTILIZATION=$(CORE_UTILIZATION) LOGIC_COLUMN=$(LOGIC_COLUMN) \
+  MACRO_HALO=$(MACRO_HALO) \
+  STRAP_WIDTH=$(STRAP_WIDTH) STRAP_PITCH=$(STRAP_PITCH) MIN_LAYER=$(MIN_LAYER) MAX_LAYER=$(MAX_LAYER) \
+  PLACE_DENSITY=$(PLACE_DENSITY) SLEW_MARGIN=$(SLEW_MARGIN) SETUP_MARGIN=$(SETUP_MARGIN) SCAN_CHAINS="$(SCAN_CHAINS)"
