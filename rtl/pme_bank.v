@@ -1,7 +1,7 @@
 // Signature bank
 
 module pme_bank #(
-  parameter NUM_PREFIXES = 48
+  parameter NUM_PREFIXES = 56
 ) (
   input  wire        core_clk,
   input  wire        core_rst_n,

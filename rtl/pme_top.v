@@ -56,7 +56,6 @@ module pme_top (
   wire core_reset_n;
   wire axi_early_n;
   wire axi_reset_n;
-  wire pb_reset_n;
 
   pme_reset_sync u_core_reset (
     .clk         (core_clk),
@@ -72,17 +71,22 @@ module pme_top (
     .rst_n       (axi_reset_n)
   );
 
-  pme_reset_sync u_pb_reset (
-    .clk         (pb_clk),
-    .rst_in_n    (pb_rst_n),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .rst_early_n (),
-    /* verilator lint_on PINCONNECTEMPTY */
-    .rst_n       (pb_reset_n)
-  );
-
   // Ports open only out of reset
   wire core_enable = core_early_n & core_reset_n;
+
+  // Gate the verdict port from a synchronizer of its own in the south strip,
+  // because the main one sits by the reset pin on the far edge of the die.
+  wire verdict_early_n;
+  wire verdict_reset_n;
+
+  pme_reset_sync u_verdict_reset (
+    .clk         (core_clk),
+    .rst_in_n    (core_rst_n),
+    .rst_early_n (verdict_early_n),
+    .rst_n       (verdict_reset_n)
+  );
+
+  wire verdict_enable = verdict_early_n & verdict_reset_n;
   wire axi_enable = axi_early_n & axi_reset_n;
 
   // Broadcast and descriptor
@@ -337,7 +341,7 @@ module pme_top (
     .pk_seq      (pk_seq),
     .pk_class    (pk_class),
     .vd_valid    (result_vd_valid),
-    .vd_ready    (vd_ready & core_enable),
+    .vd_ready    (vd_ready & verdict_enable),
     .vd_data     (vd_data),
     .rs_hold     (rs_hold),
     .rb_req      (result_req),
@@ -351,21 +355,21 @@ module pme_top (
     .scan_out    (scan_out[19:16])
   );
 
-  assign vd_valid = result_vd_valid & core_enable;
+  assign vd_valid = result_vd_valid & verdict_enable;
 
   // Pass-through bus
   wire [527:0] pass_mid;
 
   pme_pass_stage u_pass_west (
     .clk      (pb_clk),
-    .rst_n    (pb_reset_n),
+    .rst_in_n (pb_rst_n),
     .in_data  (pbi_data),
     .out_data (pass_mid)
   );
 
   pme_pass_stage u_pass_east (
     .clk      (pb_clk),
-    .rst_n    (pb_reset_n),
+    .rst_in_n (pb_rst_n),
     .in_data  (pass_mid),
     .out_data (pbo_data)
   );
