@@ -24,3 +24,51 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+[[timing.port]]
+name = "bc_*"
+modes = ["func"]
+input_ns = [0.0, 0.550]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rb_*"
+modes = ["func"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "ev_*"
+modes = ["func"]
+output_ns = [0.0, 0.500]
+load_ff = 4.0
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.000]
+output_ns = [0.0, 3.000]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0

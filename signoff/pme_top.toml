@@ -27,13 +27,13 @@ model = ["macros/fakeregfile_128x64.v"]
 name = "pme_bank"
 lef = "build/pme_bank/views/pme_bank.lef"
 gds = "build/pme_bank/final.gds"
-lib = { slow = "build/pme_bank/views/pme_bank_ss.lib", fast = "build/pme_bank/views/pme_bank_ff.lib" }
+lib = { slow = "build/pme_bank/views/pme_bank_ss.lib", typical = "build/pme_bank/views/pme_bank_tt.lib", fast = "build/pme_bank/views/pme_bank_ff.lib" }
 
 [[macro]]
 name = "pme_result"
 lef = "build/pme_result/views/pme_result.lef"
 gds = "build/pme_result/final.gds"
-lib = { slow = "build/pme_result/views/pme_result_ss.lib", fast = "build/pme_result/views/pme_result_ff.lib" }
+lib = { slow = "build/pme_result/views/pme_result_ss.lib", typical = "build/pme_result/views/pme_result_tt.lib", fast = "build/pme_result/views/pme_result_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
@@ -51,3 +51,11 @@ reason = "each reset is asserted and released through two flip-flops on its own 
 what = "unread_input"
 names = ["axi_wstrb", "scan_mode"]
 reason = "byte strobes are ignored by the specification, and scan_mode has no function with muxed scan flops and no asynchronous resets"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.200]
+output_ns = [0.0, 0.200]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
