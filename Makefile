@@ -163,6 +163,11 @@ ci-place:
 	$(MAKE) LEVEL=pme_bank equiv
 
 # Every level placed and drawn; the top builds the partitions' views first
+# Checks of every landing
+.PHONY: ci
+ci:
+	checks/ci.sh
+
 .PHONY: all
 all:
 	$(MAKE) LEVEL=pme_bank place picture

@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# Checks run on every landing
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+logs=build/ci
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=()
+
+# Run one step, keep its log, and count it
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "ci: $name ..."
+  if "$@" > "$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED in $((SECONDS - start)) s; the end of $logs/$name.log:"
+    tail -25 "$logs/$name.log" | sed 's/^/  /'
+  fi
+  grep -E "^(PASS|FAIL|ERROR) |^SIGNOFF |^figures:" "$logs/$name.log" | sed 's/^/  /' || true
+}
+
+# Testbench, mutants and the design description on the RTL
+step function signoff run signoff/pme_top.toml --only lock,design,bench,mutants --out "$logs/signoff-function"
+
+# Every level through detailed placement, with the stages' own checks
+step place make all
+
+# The bank's netlist after global placement against its RTL
+step equivalence make LEVEL=pme_bank equiv
+
+# Floorplan and scan targets of the placed levels, and the check itself on damaged copies
+for level in pme_bank pme_result pme_top; do
+  step "targets-$level" python3 checks/floorplan_targets.py "$level" "build/$level/6_detail_place.def" \
+    --settings "flow/$level.mk" --limits "signoff/$level.limits.toml"
+done
+step targets-selftest checks/floorplan_selftest.sh build/pme_bank/6_detail_place.def
+
+# Constraints and taps of every level before routing
+step early-pme_bank signoff run signoff/pme_bank.toml --early build/pme_bank/4_global_place.def --out "$logs/early-pme_bank"
+step early-pme_result signoff run signoff/pme_result.toml --early build/pme_result/6_detail_place.def --out "$logs/early-pme_result"
+step early-pme_top signoff run signoff/pme_top.toml --early build/pme_top/6_detail_place.def --out "$logs/early-pme_top"
+
+if [ $failed -gt 0 ]; then
+  echo "ci: failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
