@@ -163,6 +163,18 @@ ci-place:
 	$(MAKE) LEVEL=pme_bank equiv
 
 # Every level placed and drawn; the top builds the partitions' views first
+# Small picture of the placed top for the README
+.PHONY: readme-picture
+readme-picture:
+	$(MAKE) LEVEL=pme_top place
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=build/pme_top PICTURE=doc/images/pme_top_placed.png PICTURE_RESOLUTION=0.5 \
+	  $(MAKE) -s LEVEL=pme_top picture-script
+
+.PHONY: picture-script
+picture-script:
+	openroad -no_init -no_splash -exit flow/picture.tcl
+
 # Checks of every landing
 .PHONY: ci
 ci:

@@ -10,4 +10,6 @@ read_def $build/6_detail_place.def
 # Draw cells, macros, pins and the grid without routing tracks
 gui::set_display_controls "Tracks/*" visible false
 gui::set_display_controls "Misc/Instances/*" visible true
-save_image -resolution 0.1 $build/layout.png
+set picture [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "$build/layout.png"}]
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.1}]
+save_image -resolution $resolution $picture
