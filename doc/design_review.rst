@@ -29,12 +29,12 @@ Runs of the testbench are named by their arguments (``test=boundary``).
      - After power-up a random prefix matches, reads a random suffix entry and rule, and increments a random counter. A prefix word's gate enable is low during reset, so its synchronous reset never arrives.
      - serious
      - An all-zero mask turns a prefix off, and masks reset to zero through the gate enable. Suffix and rule entries carry a valid bit, and the specification states the order in which software programs the tables.
-     - Gate-level simulation from random states (traffic before any table is written gives verdicts without hits), and the four-state simulation (no control output unknown after reset)
+     - Every testbench run starts with traffic before any table is written and checks that its verdicts have no hits, on the RTL. The gate-level simulation from random states and the four-state simulation (no control output unknown after reset) are not run yet
    * - R4. AXI-Lite counter accesses collide with increments.
      - An increment reads counter X at edge t and writes it at t+1, and an AXI-Lite clear writes X at t+1 on the same write port, so one write is lost. A read of the low word 0xFFFFFFFF, then an increment, then a read of the high word is wrong by 2\ :sup:`32`.
      - serious
      - Counter accesses take a slot of their own in the read-modify-write pipeline, with forwarding. Reading the low word captures all 64 bits.
-     - ``test=axi_collide``, clearing and reading a counter that is incremented every cycle, checked against the reference model
+     - ``test=axi_collide``, clearing and reading a counter that is incremented every cycle, checked against the reference model. The carry between the halves (2\ :sup:`32` increments) is too far for a short run and is not tested
    * - R5. Bytes of the previous packet can complete a prefix.
      - Packet A ends with "x A B" and packet B starts with "C D e f". B's first window holds "ABCD" at lane 1, and B reports a signature that it does not contain. Stale bytes past ``pl_bytes`` match the same way.
      - serious
@@ -64,12 +64,12 @@ Runs of the testbench are named by their arguments (``test=boundary``).
      - About 17 fF of load gives about 245 ps of clock transition at SS, against 100 ps for clock nets and 60 ps at typical in sign-off.
      - minor
      - Each prefix word uses ``ICGx4``, or two gates.
-     - Placement of ``pme_bank``, with clock transition in the bank's timing report
+     - The clock tree of ``pme_bank`` (not run yet), with clock transition in the bank's sign-off timing report. The RTL uses ``ICGx4`` for every prefix word
    * - R11. A bank's north end is denser than planned.
      - In the reviewed floorplan the prefix array needs about 2,500 um² of cells in a north end of about 4,600 um² (54% at 48 prefixes, 63% at 56), while the column between the SRAMs stays near 20%.
      - minor
      - The prefix array also takes the upper part of the column, under a density cap.
-     - Placement of ``pme_bank``, with its density and global-route overflow maps
+     - Placement of ``pme_bank`` (run 05): 55.5% placed utilization, and the trial global route reports no crowded area
    * - R12. Very short packets sent back to back run below 781.25 Mwords/s.
      - Two lanes allow at most two packets in n + 8 cycles, so 4-word packets reach 667 to 727 Mwords/s. A 25GbE port never delivers them that fast.
      - minor
