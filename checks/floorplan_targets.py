@@ -35,11 +35,27 @@ LEVELS = {
 }
 
 failures = []
+pending = {}
+level_name = None
 
 
-def report(ok, what):
-    print(f"{'pass' if ok else 'FAIL'}  {what}")
-    if not ok:
+def read_pending(path):
+    # Rows of the project's own checks have keys without a colon
+    if os.path.exists(path):
+        for line in open(path):
+            words = line.split(None, 1)
+            if words and not words[0].startswith("#") and ":" not in words[0]:
+                pending[words[0]] = words[1].strip() if len(words) > 1 else ""
+
+
+def report(ok, what, item):
+    key = f"floorplan.{level_name}.{item}"
+    if ok:
+        print(f"pass  {what}")
+    elif key in pending:
+        print(f"open  {what} (pending as {key}: {pending[key]})")
+    else:
+        print(f"FAIL  {what}")
         failures.append(what)
 
 
@@ -141,8 +157,12 @@ def main():
     parser.add_argument("--settings", help="the level's make settings (flow/LEVEL.mk)")
     parser.add_argument("--limits", help="the level's limits (signoff/LEVEL.limits.toml)")
     parser.add_argument("--max-utilization", type=float, default=70.0)
+    parser.add_argument("--pending", default="signoff/pending", help="the list of open items")
     args = parser.parse_args()
 
+    global level_name
+    level_name = args.level
+    read_pending(args.pending)
     level = LEVELS[args.level]
     settings = read_make_settings(args.settings or f"flow/{args.level}.mk")
     print(f"checking {args.def_file} against the targets of {args.level}")
@@ -160,29 +180,36 @@ def main():
 
     # Every instance placed
     unplaced = [name for name, master, x, y, orient in components if x is None]
-    report(not unplaced, f"every instance placed ({len(unplaced)} not)")
+    report(not unplaced, f"every instance placed ({len(unplaced)} not)", "placed")
 
     # Cell and macro areas
     unknown = sorted({master for _, master, *_ in components if master not in sizes})
-    report(not unknown, f"every master has a LEF size ({', '.join(unknown[:5])})")
+    report(not unknown, f"every master has a LEF size ({', '.join(unknown[:5])})", "lef")
     halo = float(settings.get("MACRO_HALO", "0"))
     macros = [(name, master, x, y, orient) for name, master, x, y, orient in components
               if classes.get(master, "").startswith("BLOCK")]
     cells = [(name, master, x, y, orient) for name, master, x, y, orient in components
              if classes.get(master, "").startswith("CORE") and x is not None]
-    macro_keepout = 0.0
+    # Take the union of the macros with their halos, clipped to the core, since halos of stacked macros overlap
+    keepouts = []
     for _, master, x, y, _ in macros:
         width, height = sizes[master]
-        left, right = max(x - halo, core[0]), min(x + width + halo, core[2])
-        bottom, top = max(y - halo, core[1]), min(y + height + halo, core[3])
-        macro_keepout += max(0.0, right - left) * max(0.0, top - bottom)
+        keepouts.append((max(x - halo, core[0]), max(y - halo, core[1]),
+                         min(x + width + halo, core[2]), min(y + height + halo, core[3])))
+    xs = sorted({edge for box in keepouts for edge in (box[0], box[2])})
+    ys = sorted({edge for box in keepouts for edge in (box[1], box[3])})
+    macro_keepout = 0.0
+    for x0, x1 in zip(xs, xs[1:]):
+        for y0, y1 in zip(ys, ys[1:]):
+            if any(box[0] <= x0 and x1 <= box[2] and box[1] <= y0 and y1 <= box[3] for box in keepouts):
+                macro_keepout += (x1 - x0) * (y1 - y0)
     cell_area = sum(sizes[master][0] * sizes[master][1] for _, master, *_ in cells if master in sizes)
     free_area = core_area - macro_keepout
     utilization = 100.0 * cell_area / free_area
     target = float(settings.get("CORE_UTILIZATION", "0"))
     print(f"cell area {cell_area:.1f} um2 in {free_area:.1f} um2 free of macros and halos: {utilization:.1f} %")
     report(target <= utilization <= args.max_utilization,
-           f"utilization {utilization:.1f} % between the floorplan's {target:.0f} % and {args.max_utilization:.0f} %")
+           f"utilization {utilization:.1f} % between the floorplan's {target:.0f} % and {args.max_utilization:.0f} %", "utilization")
 
     # Keep-outs around macros
     intruders = []
@@ -194,7 +221,7 @@ def main():
                y < my + mheight + halo - 1e-3 and y + height > my - halo + 1e-3:
                 intruders.append(name)
                 break
-    report(not intruders, f"no cell inside a macro's {halo} um halo ({len(intruders)} inside, such as {intruders[:3]})")
+    report(not intruders, f"no cell inside a macro's {halo} um halo ({len(intruders)} inside, such as {intruders[:3]})", "halo")
 
     # Macro pin edges face rows of cells, not the core's edge or another macro
     blocked = []
@@ -218,7 +245,7 @@ def main():
                   other[1] < strip[3] - 1e-3 and other[3] > strip[1] + 1e-3]
         if outside or facing:
             blocked.append(f"{name} {orient}")
-    report(not blocked, f"every macro's pin edge faces rows of cells ({len(blocked)} not, such as {blocked[:3]})")
+    report(not blocked, f"every macro's pin edge faces rows of cells ({len(blocked)} not, such as {blocked[:3]})", "macro_pins")
 
     # Pin sides
     wrong = []
@@ -228,17 +255,17 @@ def main():
                 if side_of(x, y, box, half) != side:
                     wrong.append(f"{name} on {side_of(x, y, box, half)}, not {side}")
                 break
-    report(not wrong, f"signal pins on their planned edges ({len(wrong)} not, such as {wrong[:3]})")
+    report(not wrong, f"signal pins on their planned edges ({len(wrong)} not, such as {wrong[:3]})", "pin_sides")
 
     # Supply pins and routing layers
     supply_layers = sorted({layer for name in ("VDD", "VSS") if name in pins for layer in pins[name][2]})
-    report(supply_layers == [level["supply_layer"]], f"supply pins on {level['supply_layer']} ({supply_layers})")
+    report(supply_layers == [level["supply_layer"]], f"supply pins on {level['supply_layer']} ({supply_layers})", "supply_layer")
     report(settings.get("MAX_LAYER") == level["top_layer"],
-           f"flow routes up to {level['top_layer']} (MAX_LAYER = {settings.get('MAX_LAYER')})")
+           f"flow routes up to {level['top_layer']} (MAX_LAYER = {settings.get('MAX_LAYER')})", "top_layer")
     if args.limits:
         limit = re.search(r'top_layer\s*=\s*"(\w+)"', open(args.limits).read())
         report(bool(limit) and limit[1] == settings.get("MAX_LAYER"),
-               f"flow's top layer equals the limits' ({limit[1] if limit else 'none'})")
+               f"flow's top layer equals the limits' ({limit[1] if limit else 'none'})", "limits_layer")
 
     # Scan chains: follow each scan_out back through buffers to its scan_in
     driver_of = {}
@@ -336,15 +363,15 @@ def main():
     own = [(name, length, clocks) for name, length, clocks in chained if length >= 0]
     lengths = [length for _, length, _ in own]
     print("chains " + ", ".join(f"{name}: {length if length >= 0 else 'in a partition'}" for name, length, _ in chained))
-    report(not problems, f"every chain runs from its scan_in to its scan_out on one clock ({problems[:3]})")
+    report(not problems, f"every chain runs from its scan_in to its scan_out on one clock ({problems[:3]})", "chains")
     by_clock = {}
     for _, length, clocks in own:
         if length > 0 and len(clocks) == 1:
             by_clock[clocks[0]] = by_clock.get(clocks[0], 0) + 1
-    report(by_clock == level["chains"], f"chains by clock {level['chains']} ({by_clock})")
-    report(not scan_flops, f"every scan flop is on a chain ({len(scan_flops)} are not)")
+    report(by_clock == level["chains"], f"chains by clock {level['chains']} ({by_clock})", "chain_clocks")
+    report(not scan_flops, f"every scan flop is on a chain ({len(scan_flops)} are not)", "chain_flops")
     if args.level != "pme_top" and lengths:
-        report(max(lengths) - min(lengths) <= 1, f"chains balanced within one flop ({min(lengths)} to {max(lengths)})")
+        report(max(lengths) - min(lengths) <= 1, f"chains balanced within one flop ({min(lengths)} to {max(lengths)})", "chain_balance")
 
     print(f"{len(failures)} failed")
     return 1 if failures else 0

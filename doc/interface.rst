@@ -132,7 +132,7 @@ The slice numbers the packets it accepts from 0 after a core reset, modulo 65,53
 Signature matching
 ------------------
 
-Each of the four banks holds ``NUM_PREFIXES`` (48) prefixes.
+Each of the four banks holds ``NUM_PREFIXES`` prefixes, 56 in this build, which software reads from ``BANK_INFO``.
 A prefix is a 32-bit value and a 32-bit mask, and it matches four consecutive bytes of the packet when every bit set in the mask is equal in value and bytes.
 A prefix with an all-zero mask is off and never matches.
 The four bytes must all belong to the packet: bytes before its first byte or past its last byte never match.

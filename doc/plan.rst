@@ -2,12 +2,13 @@ Chinhoyi-PME plan
 =================
 
 Chinhoyi-PME is the payload signature matcher for one 25GbE port of a 400G network security processor, which has 16 such slices.
-The slice takes a packet's payload as a stream of 32-bit words, looks at each byte position for any of up to 1,536 programmable signatures, and returns one 128-bit verdict for each packet.
-It is built in ASAP7 for a 1.0 GHz core clock, with about 138,000 placed cells and 28 SRAMs.
+The slice takes a packet's payload as a stream of 32-bit words, looks at each byte position for any of up to 1,792 programmable signatures, and returns one 128-bit verdict for each packet.
+It is built in ASAP7 for a 1.0 GHz core clock, with 28 SRAMs and 156,665 placed cells (run 05), where the specification estimated 138,000.
 A0 is the first revision, and B0 is A0 after an ECO to tighter hold and transition rules.
 
 This plan is the specification of the slice, with its floorplan and clocking.
 You find the ports, registers and access rules in *Chinhoyi-PME ports and registers*, and this plan does not repeat them.
+Figures marked with a run number were measured in that run, and the run records give the reports behind them.
 
 Matching scheme
 ---------------
@@ -21,10 +22,12 @@ The prefixes are held in registers and the tails in SRAM, so software can change
 The paper keeps to one prefix detection per cycle by partitioning the signature set (Section 3.2.1, Pattern Partition), whereas each bank here has a priority encoder that picks one match per word, in the manner of the paper's hardwired priority index encoder (Section 2.2, Signature Index).
 And three hash bits of the two bytes after the prefix select one of eight tail entries, so up to eight signatures share one prefix.
 
-Each of the four banks holds ``NUM_PREFIXES`` prefixes, so the slice holds 4 × ``NUM_PREFIXES`` × 8 signatures, which is 1,536 at the planned 48.
+Each of the four banks holds ``NUM_PREFIXES`` prefixes, and the slice holds 4 × ``NUM_PREFIXES`` × 8 signatures.
 ``NUM_PREFIXES`` sets both the size and the capacity of a bank.
 Any value from 32 (1,024 signatures) to 56 (1,792) is accepted, and the suffix address has room for 64.
-It is fixed once, after the first synthesis, at the value that brings a bank nearest 28,000 cells.
+The specification planned 48 prefixes (1,536 signatures), to be fixed after the first synthesis at the value that brings a bank nearest 28,000 cells.
+At 48 the bank synthesized to 23,357 cells, and each prefix costs about 310 cells, so no accepted value reaches 28,000 (run 01).
+``NUM_PREFIXES`` is therefore 56, the largest accepted value, and the slice holds 1,792 signatures.
 
 A match that passes its tail compare is a hit.
 The result partition counts each hit against its pattern, looks it up in its bank's rule table, filters it by the packet's class and the hit's offset, and keeps the first 16 passing hits of each packet for the verdict.
@@ -50,10 +53,10 @@ The slice has three levels.
      - AXI4-Lite on ``axi_clk``, and one register bus ``rb_*`` on ``core_clk`` to each partition
    * - top
      - pass-through
-     - Two ``pb_clk`` register stages from ``pbi_data`` to ``pbo_data``, the first at the west edge and the second at the east edge
+     - Two ``pb_clk`` register stages from ``pbi_data`` to ``pbo_data``, the first at the west edge and the second at the east edge, each with a reset synchronizer
    * - top
      - clocking, resets and scan
-     - One reset synchronizer per clock, scan ports, clock gate wrappers
+     - Reset synchronizers for ``core_clk`` (two, one of them for the verdict port) and ``axi_clk``, scan ports, clock gate wrappers
    * - bank
      - window
      - Seven-byte window (the current word and the three bytes before it) and two history lanes
@@ -62,13 +65,13 @@ The slice has three levels.
      - ``NUM_PREFIXES`` value and mask words, each word behind its own clock gate
    * - bank
      - prefix array
-     - Masked 32-bit compares of each prefix at four alignments (192 at 48 prefixes)
+     - Masked 32-bit compares of each prefix at four alignments (224 at 56 prefixes)
    * - bank
      - priority encoder
      - Hit lines to one index (prefix number and lane) per word
    * - bank
      - suffix lookup
-     - Hash of the next two bytes, address ``{prefix[5:0], hash[2:0]}``, four SRAMs used as 512 x 256 bits
+     - Hash of the next two bytes, address ``{prefix[5:0], hash[2:0]}``, four SRAMs used as 512 x 256 bits, of which 56 × 8 = 448 entries are used
    * - bank
      - suffix compare
      - Realigns the delayed payload by lane, masked compare of up to 30 bytes, one compare per cycle
@@ -153,6 +156,11 @@ That leaves 3 of the 20 cycles that the specification allows.
 A cycle held for an AXI-Lite access (see `Memories`_) adds one, which makes 18.
 A new stage must be paid for by removing one from this table.
 
+The verdict FIFO has 8 entries.
+``rs_hold`` is registered in the result partition and crosses the die to ingress, so two more packets can start before ingress sees it.
+It is therefore asserted when the verdicts held and the packets accepted without a verdict number 6, which keeps at most 8 outstanding and gives every accepted packet a place.
+The rule as seen at the ports is in *Chinhoyi-PME ports and registers*, section Latency and throughput.
+
 Throughput
 ----------
 
@@ -161,7 +169,7 @@ The shortest frame occupies 84 bytes on the wire with preamble and gap, so a por
 The AXI-Lite hold takes at most one cycle in 17, which is 58.8 M cycles per second.
 Together these need 781.25 + 37.2 + 58.8 = 877 M cycles per second, within the 1,000 M that the core clock gives.
 
-Packets of 9 words or more follow each other with no lost cycle.
+Packets of 8 words or more follow each other with no lost cycle.
 A shorter packet can find both lanes busy and hold the input for up to 8 cycles, so back-to-back 4-word packets reach only about 667 Mwords/s.
 A 25GbE port can't deliver them that fast, because a 4-word payload still takes at least 26.9 ns on the wire.
 The rate of 781.25 Mwords/s is therefore stated, and measured by the testbench's workload, for packets of 16 words (64 bytes) or more.
@@ -229,6 +237,31 @@ ASAP7 has no scan flop with an asynchronous reset, and an asynchronous assertion
 The first stage takes the domain's ready and valid outputs low and the second resets the logic, so no port accepts a transfer while the logic behind it is in reset.
 The partitions take ``core_clk`` and the synchronized core reset only.
 
+Some resets have more than one synchronizer, because one register could not reach all of its loads in time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Reset
+     - Synchronizer
+     - Placement and loads
+   * - ``core_rst_n``
+     - ``u_core_reset``
+     - By the reset pin in the north strip. Ingress, the bridge and both partitions
+   * - ``core_rst_n``
+     - ``u_verdict_reset``
+     - Beside the verdict pins in the south strip. Gates ``vd_valid`` and ``vd_ready``, because the gate from ``u_core_reset`` crossed 265 um of wire and missed by 52 ps (run 04)
+   * - ``axi_rst_n``
+     - ``u_axi_reset``
+     - AXI slave in the north strip
+   * - ``pb_rst_n``
+     - ``u_pass_west.u_reset``, ``u_pass_east.u_reset``
+     - One in the middle of each edge strip, clearing the stage beside it, because one register for both stages, 390 um apart, missed ``pb_clk`` by 541 ps (run 02)
+
+The release of ``u_verdict_reset`` can differ from that of ``u_core_reset`` by one cycle.
+The verdict FIFO is held in reset by ``u_core_reset``, so a verdict still never leaves while the core is in reset.
+
 SRAMs are never cleared by a reset.
 Prefix masks reset to zero, which turns all prefixes off, and software must write tables before it sets masks.
 The reset reaches registers behind clock gates because it is part of each gate's enable.
@@ -244,40 +277,47 @@ Scan
 
 Scan uses muxed scan flops in 24 chains, and no chain crosses a clock.
 *Chinhoyi-PME ports and registers* gives the chain numbering.
+Chains are stitched by location after the first global placement, and no chain ends on a synchronizer's first stage.
+The lengths below are from the stitched placement (run 05).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 10 16 54
+   :widths: 16 10 14 20 40
 
    * - Level
      - Chains
      - Clock
-     - Length
+     - Flops a chain
+     - Content
    * - each bank
      - 4
      - ``core_clk``
-     - Balanced to within one flop, and at least 48 × 64 / 4 = 768 flops a chain from the prefix registers alone
+     - 1,465, 1,465, 1,465, 1,466
+     - 5,861 flops, of which 56 × 64 = 3,584 are prefix registers
    * - result
      - 4
      - ``core_clk``
-     - Balanced to within one flop
+     - 1,044, 1,044, 1,044, 1,045
+     - 4,177 flops
    * - top
      - 2
      - ``core_clk``
-     - Balanced to within one flop
+     - 107, 108
+     - Ingress, bridge, verdict port and both core reset synchronizers
    * - top
      - 1
      - ``axi_clk``
+     - 136
      - AXI slave and its reset synchronizer
    * - top
      - 1
      - ``pb_clk``
-     - Both pass-through stages and the reset synchronizer, 2 × 528 + 2 = 1,058 flops
+     - 1,060
+     - Both pass-through stages and their synchronizers, 2 × 528 + 2 × 2
 
-Chains are stitched by location after the first global placement.
-No chain ends on a synchronizer's first stage.
-A load takes the longest chain's length times 10 ns, which is 10.6 us for the ``pb_clk`` chain.
-Chain lengths from the first scan insertion are in runs/.
+Each chain is balanced to within one flop of the others on its level and clock.
+The ``pb_clk`` chain can't be split, since that clock has one chain.
+A load takes the longest chain's length times 10 ns, which is 14.7 us for a bank's chain of 1,466 flops.
 
 Floorplan
 ---------
@@ -285,61 +325,81 @@ Floorplan
 Sizes
 ~~~~~
 
-The outlines below are estimates from the planned cell counts and are recomputed from the first synthesis.
-Cell counts from the first synthesis are in runs/.
+The outlines are derived from the synthesized cell area, with every flop counted as its scan twin.
+That area is 4,424.7 um² for a bank and 2,715.4 um² for the result partition.
+The flow repeats these steps whenever it draws a floorplan, so when the cell area changes you can check the new outline against them.
 
-Cell area is estimated at 0.16 um² per placed cell.
-A scan flop (``SDFHx1``) is 0.36 um², the other cells average about 0.11 um², and flops are about a fifth of the cells, so 0.2 × 0.36 + 0.8 × 0.11 = 0.16.
-Utilization is standard-cell area over the core area less macros and their halos.
-Each SRAM column keeps a 2 um halo on its inner and north sides.
-The register files keep none, so that the counter logic and its hold buffers can sit right at their pins.
 ``fakeram_256x128`` is 16.72 x 84.0 um and ``fakeregfile_128x64`` is 8.36 x 33.6 um in the kit's LEF, with all signal pins on the west edge, on M4.
-Outlines are whole rows of 0.27 um and whole sites of 0.054 um.
-When the first synthesis gives real counts, you recompute these figures by the same steps.
+Every macro keeps a 2 um halo, which the router needs to reach the pins and which holds the tap cells.
+A partition's core width is a whole multiple of 0.216 um (4 sites), and its height a whole multiple of 2.16 um (8 rows).
+A partition's die is its core with a 2.16 um margin on each side.
 
-A bank has 28,000 × 0.16 = 4,480 um² of cells, which at 50% need 8,960 um².
-Its SRAMs stand in two columns of two, each column 16.72 x 168.0 um, or 18.72 x 170.0 = 3,182 um² with its halo, so 6,365 um² for both.
-The core is then 8,960 + 6,365 = 15,325 um².
-The height is set to 888 rows (239.76 um), so that the north end above the SRAM columns (239.76 − 170.0 = 69.76 um) can hold the prefix array.
-The width is 15,325 / 239.76 = 63.92 um, rounded to 1,184 sites (63.94 um), which gives 49.97%.
-The logic column between the SRAM halos is 63.94 − 2 × 18.72 = 26.50 um wide.
+A bank's core width is set by its two SRAM columns and a 28 um logic column, 2 × 16.72 + 28 = 61.44 um, rounded up to 61.56 um.
+The logic column is then 61.56 − 2 × 16.72 = 28.12 um between the SRAM pin edges.
+Each SRAM column is 16.72 x 168.0 um, or 18.72 x 170.0 = 3,182.4 um² with its halo on the inner and north sides, so 6,364.8 um² for both.
+At 50%, the cells need 2 × 4,424.7 = 8,849.4 um².
+The height is (8,849.4 + 6,364.8) / 61.56 = 247.14 um, rounded up to 248.40 um.
+The core of 61.56 x 248.40 = 15,291.5 um² less 6,364.8 um² gives 4,424.7 / 8,926.7 = 49.6%.
+The north end above the SRAM columns is 248.40 − 170.0 = 78.40 um tall, and holds the prefix array.
 
-The result partition has 18,000 × 0.16 = 2,880 um² of cells, which at 54% need 5,333 um².
-Its rule tables take the same 6,365 um² as a bank's SRAMs, and its register files 8 × 8.36 × 33.6 = 2,247 um².
-The core is 5,333 + 6,365 + 2,247 = 13,945 um², or 58.16 um wide at the bank's height, rounded to 1,080 sites (58.32 um), which gives 53.6%.
+The result partition has the same width, because its rule tables stand as a bank's SRAMs do.
+Its height is set by its macros rather than by its cells.
+The rule tables and two rows of register files are 2 × 84.0 + 2 × 33.6 = 235.2 um tall, and at least 10 um above them are kept for the pins and the counter logic, so the core must be at least 245.2 um tall.
+At 54% the cells alone would need only (2,715.4 / 0.54 + 9,315.3) / 61.56 = 233.0 um, with 9,315.3 um² for the macros and their halos.
+The height is therefore 245.2 um rounded up to 246.24 um, which leaves 11.04 um above the register files.
+The core of 61.56 x 246.24 = 15,158.5 um² less the union of the macros and their halos within the core (9,232.4 um²) gives 2,715.4 / 5,926.1 = 45.8%, under the specification's 54%.
+A narrower partition would start at 54%, but at that width (58.32 um, a 24 um logic column) the trial global route failed with 164% of the routable tracks where the logic column meets the register files (run 06), so the miss stands in the open items.
 
-The die holds the five partitions in one row, 12 um channels between them, 12 um strips along the north and south edges and 10 um strips along the west and east edges.
-Its width is 2 × 9.99 + 4 × 63.94 + 58.32 + 4 × 11.99 = 382.0 um, and its height 2 × 11.88 + 239.76 = 263.5 um, a ratio of 1.45.
-The top's own 8,000 × 0.16 = 1,280 um² of cells sit in about 25,000 um² of strips and channels, so the top is limited by wiring rather than by cell area.
+Utilization is standard-cell area over the core area less macros and their halos.
+Halos that overlap, as between stacked macros, are subtracted once, and only within the core.
+Placed figures count tap, buffer and repair cells too, and come from the floorplan and scan target check on the placed DEF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 14 16 18 14 20
+   :widths: 14 13 13 12 14 18 16
 
    * - Level
-     - Cells (estimate)
-     - Cell area, um²
-     - Macros and halos, um²
-     - Utilization
-     - Outline, um
+     - Cells, synthesized (run 01)
+     - Cells, placed (run 05)
+     - Cell area placed, um²
+     - Utilization, floorplan to placed
+     - Core, um
+     - Die, um
    * - ``pme_bank``
-     - 28,000
-     - 4,480
-     - 6,365
-     - 50.0%
-     - 63.94 x 239.76
+     - 25,838 (5,861 registers)
+     - 30,394
+     - 4,867.8
+     - 49.6% to 54.5%
+     - 61.56 x 248.40
+     - 65.88 x 252.72
    * - ``pme_result``
-     - 18,000
-     - 2,880
-     - 8,612
-     - 53.6%
-     - 58.32 x 239.76
-   * - ``pme_top`` (die)
-     - 8,000 own
-     - 1,280
-     - none of its own
-     - about 5%
-     - 382.0 x 263.5
+     - 15,187 (4,177 registers)
+     - 18,920
+     - 3,097.7
+     - 45.8% to 52.3%
+     - 61.56 x 246.24
+     - 65.88 x 250.56
+   * - ``pme_top``
+     - 4,001 (1,411 registers)
+     - 16,169
+     - 2,864.4
+     - 12.5% placed
+     - 395.17 x 276.48
+     - 397.37 x 278.64
+
+The specification estimated 28,000 cells for a bank, 18,000 for the result partition and 8,000 for the top's own logic.
+Placed cells average 0.160 um² in a bank and 0.164 um² in the result partition, close to the 0.16 um² that the estimate assumed.
+
+The die holds the five partitions in one row, with channels between them and strips along its edges.
+Partitions start on the 0.048 um track pitch, so that the pins of the mirrored banks stay on tracks.
+This makes each channel 11.976 um wide, within the 12 um that the specification allows.
+The west and east strips are 10.03 um wide and the south strip 12.0 um.
+The die height is rounded up to whole multiples of 2.16 um, which makes the north strip 13.92 um.
+The die is 2 × 10.032 + 5 × 65.88 + 4 × 11.976 = 397.37 um wide and 12.0 + 252.72 + 13.92 = 278.64 um tall, a ratio of 1.43.
+
+The core of the top is 395.17 x 276.48 = 109,256.6 um², of which the partitions and their 1 um halos take 86,305.3 um².
+The top's 2,864.4 um² of placed cells fill 12.5% of the remaining 22,951.3 um² (run 05), so the top is limited by wiring rather than by cell area.
+Placement adds port buffers for 1,416 pins and 2,112 bus repeaters to the 4,001 synthesized cells.
 
 Arrangement
 ~~~~~~~~~~~
@@ -371,31 +431,43 @@ Pins follow the data flow.
    * - bank south
      - ``scan_*``, within the logic column
    * - result north
-     - ``pk_*``, ``rb_*``, ``rs_hold``, clock and reset, with ``ev0_*`` and ``ev1_*`` above the west counter gaps and ``ev2_*`` and ``ev3_*`` above the east ones
+     - ``pk_*``, ``rb_*``, ``rs_hold``, clock and reset
+   * - result west
+     - ``ev0_*`` and ``ev1_*``, above the register files and facing ``u_bank1``
+   * - result east
+     - ``ev2_*`` and ``ev3_*``, above the register files and facing ``u_bank2``
    * - result south
      - ``vd_*`` and ``scan_*``, within the logic column and next to the slice's verdict pins
+
+Each bit of ``pbi_data`` and ``pbo_data`` stands at the same height on both edges, at a pitch of 0.48 um, so that the bus crosses the die straight.
 
 In a bank, the four SRAMs stand at the south end in two columns of two.
 The west column is mirrored so that the pin edges of both columns face the logic column, where the realign and compare tree sits.
 The prefix registers, prefix array and encoder fill the north end beside the broadcast pins.
-The prefix array alone needs about 2,500 um² at 48 prefixes, which is 56% of the 63.94 × 69.76 = 4,460 um² north end, and about 2,900 um² at 56 prefixes.
-Placement density is therefore capped in the north end, and the upper part of the logic column takes the overflow.
+The prefix array alone needs about 2,900 um² of cells at 56 prefixes, which is 60% of the 61.56 × 78.40 = 4,826 um² north end.
+With the prefix registers and the encoder the north end would be overfull, so its placement density is capped at 60% and the upper part of the logic column takes the overflow.
 
-The result partition places its rule tables as a bank places its SRAMs, with the rule lookup, hit list, verdict assembly and verdict FIFO in the 20.88 um column between them.
-Its eight register files fill the north end in two rows.
-Each row holds two facing pairs, and the two register files of one bank face a gap of (58.32 − 4 × 8.36) / 2 = 12.44 um that holds that bank's counter pipeline.
-The rows are 2 × 33.6 = 67.2 um tall, which leaves a band of 4.56 um above the rule tables for wiring between the gaps and the column.
-The result partition's west and east edges are covered by macros, which is why its event pins are on its north edge.
-Signals from the north edge reach the column on M5, which the macros leave free.
+The result partition places its rule tables as a bank places its SRAMs, with the rule lookup, hit list, verdict assembly and verdict FIFO in the 28.12 um column between them.
+Its eight register files stand in two rows of four directly on top of the rule tables.
+In each row the outer register files are flush with the partition's west and east edges, and a back-to-back pair stands in the middle.
+Each register file faces a column of counter logic between them, 14.04 um wide in the west and 14.08 um in the east, so two pin edges face each counter column.
+Banks 0 and 2 have their counters in the west counter column and banks 1 and 3 in the east one, the lower row holding banks 0 and 1.
+Other arrangements were reported unroutable by the trial global route, and a thin gap between the register files and the rule tables only crowded the router.
+The register files cover the west and east edges up to 237.36 um, so the event pins stand above them, between 239.36 and 248.40 um, at the height of the banks' event pins.
+
+The trial global route of the result partition has one crowded area, at (44.5, 168.7) to (46.7, 171.0) um, where the logic column meets the register files (128%, run 05).
+That area is the first to check when the partition is routed.
 
 Routing layers
 ~~~~~~~~~~~~~~
 
 The partitions route on M1 to M5.
 The top routes on M1 to M7 and reaches over the partitions on M6 and M7 only.
-The pass-through bus runs on M6 across the partitions, with repeaters in the channels.
-It shares M6, M7 and the channels with the broadcast and the event buses.
-Over a partition, M6 has 239.76 / 0.064 = 3,746 tracks, and the pass-through bus and the 56 event bits that cross ``u_bank1`` or ``u_bank2`` need fewer than a fifth of them.
+The pass-through bus runs on M6 across the partitions.
+Each pass-through flop stands in the row of its pin, and each bit has one ``BUFx12f`` repeater in each of the four channels, 2,112 in all, so that the bus crosses the die in five segments of about 80 um.
+Without them, the bus between the stages was 395 um long and timing repair buffered it with weak cells (run 04).
+The bus shares M6, M7 and the channels with the broadcast and the event buses.
+Over a partition, M6 has 252.72 / 0.064 = 3,948 tracks, and the pass-through bus and the 56 event bits that cross ``u_bank1`` or ``u_bank2`` need 584 of them, or 15%.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -474,6 +546,7 @@ Targets
 A port's budget applies to every signal of its interface in both directions.
 Ports are driven by ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF.
 Setup is met at SS (0.63 V, 100 C), and hold at SS and FF.
+SLVT cells are barred at the top, because its bus repeaters took them to 34.7% of its cells (run 05).
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -481,49 +554,67 @@ Partition port budgets
 Each signal that crosses a partition edge is registered on both sides, the event bus from bank to result partition included.
 Each side of a budget is therefore a register, a few gates and a wire.
 Budgets count from the mean clock arrival at the registers, as sign-off measures them, so clock insertion delay takes nothing from them.
-Each row adds up to the 1,000 ps period less the 30 ps setup uncertainty.
+A path's shares add up to the 1,000 ps period less the 30 ps setup uncertainty, which leaves 970 ps.
+The delay in the table is the partition's input or output delay, which is the time spent outside the partition.
+All minimum input and output delays are 0 ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 22 16 16 16
+   :widths: 26 30 16 14 14
 
    * - Path
      - Partition pins
-     - Partition input or output delay
-     - Partition share
-     - Top share
+     - Delay outside the partition, ps
+     - Partition share, ps
+     - Top share, ps
    * - top register to partition register
      - bank ``bc_*`` and ``rb_*`` inputs, result ``pk_*`` and ``rb_*`` inputs
-     - 550 ps in
-     - 420 ps
-     - 550 ps
-   * - partition register to top register
-     - ``rb_rdata``, ``rb_ack``, ``rs_hold``
-     - 550 ps out
-     - 420 ps
-     - 550 ps
+     - 550
+     - 420
+     - 550
+   * - partition register to bridge register
+     - ``rb_rdata``, ``rb_ack`` outputs of both partitions
+     - 500
+     - 470
+     - 500
    * - bank register to result register
-     - bank ``ev_*`` out, result ``ev0_*`` to ``ev3_*`` in
-     - 650 ps out at the bank, 650 ps in at the result
-     - 320 ps at each end
-     - 330 ps
+     - bank ``ev_*`` outputs, result ``ev0_*`` to ``ev3_*`` inputs
+     - 500 at each end
+     - 470 at each end
+     - 30 of wire
    * - result register to slice port
-     - ``vd_valid``, ``vd_data``, ``vd_ready``
-     - 600 ps out and in
-     - 370 ps
-     - 150 ps, and 450 ps outside the slice
-   * - scan shift
+     - ``vd_valid`` and ``vd_data`` outputs, ``vd_ready`` input
+     - 500
+     - 470
+     - 50, and 450 outside the slice
+   * - result register to ingress register
+     - ``rs_hold`` output
+     - 500
+     - 470
+     - 500
+   * - synchronized reset
+     - ``core_rst_n`` input
+     - 400
+     - 570
+     - 400
+   * - scan data in ``func``
      - ``scan_in``, ``scan_out``
-     - 5.0 ns in and out
-     - 4.7 ns
-     - 2.0 ns, and 3.0 ns outside the slice
+     - 500
+     - 470
+     - 300, and 200 outside the slice
 
-The top gets the larger share where it holds a register, for two reasons.
-Its longest route runs from the broadcast register in the middle of the north strip to the far corner of ``u_bank0``, about 155 um, and fans each of 38 bits out to four banks.
-And its registers and a partition's registers share the clock tree only down to the partition's clock pin, so the 5% derate on about 300 ps of unshared clock path on each side costs about 30 ps of each boundary path.
-On the event path there is no top register, and the 330 ps cover at most about 140 um of repeated wire from ``u_bank0`` across ``u_bank1`` to the result partition's north edge.
-The verdict leaves the result partition next to the slice's own verdict pins, so 150 ps of top share is ample there.
-All minimum input and output delays are 0 ps.
+The broadcast, the descriptor and the register bus each leave one top register in the north strip and cross up to 200 um of the die, the broadcast to all four banks, so the top keeps 550 ps and the partition registers them within the 420 ps left.
+The top also gets the larger share because its registers and a partition's share the clock tree only down to the partition's clock pin, so the 5% derate on about 300 ps of unshared clock path on each side costs about 30 ps of each boundary path.
+Read data go back to the bridge in the north strip on almost the same terms, with 470 ps for the partition and 500 ps for the top.
+Events leave a bank's output register for the result partition's input register, at most one bank and two channels away.
+Each end gets 470 ps, and the 30 ps for the wire between them is counted in both ends' delays.
+The verdict leaves the head register of the verdict FIFO for the slice's ``vd_`` pins, which lie in the south strip beside the partition's south edge.
+The top adds only its reset gate there, ahead of the 450 ps outside the slice, and ``vd_ready`` comes back the same way.
+``rs_hold`` crosses the die to ingress in the north strip and gets the top's 500 ps.
+The synchronized reset reaches every register of a partition, so the partition keeps 570 ps for its buffer tree.
+Scan data pass straight between a slice port and the partition, and the top's scan ports have 200 ps outside the slice in ``func``.
+In ``shift`` every port of every level gets 3,000 ps, which is 30% of the 10 ns period.
+
 Each partition thus meets hold on its own, and the top covers the clock skew at the boundary.
 
 Clock insertion delay
@@ -532,10 +623,32 @@ Clock insertion delay
 Each partition's clock insertion delay is a design figure, recorded with its timing views.
 The target is 250 ps at SS for both partitions, within 20 ps, which is about 130 ps at FF.
 The result partition's tree is smaller than a bank's and is built up to the same figure, so that the event path sees no skew between the two partitions.
-The routed insertion delays are in runs/.
+
+A trial tree, recorded with the partition views of run 05, gives these figures (ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Partition
+     - SS
+     - TT
+     - FF
+   * - bank
+     - 275.5
+     - 210.2
+     - 165.4
+   * - result
+     - 252.2
+     - 189.2
+     - 173.0
+
+At SS the result partition's trial tree is 2.2 ps above the target and the bank's is 25.5 ps above it, outside the 20 ps, so the two differ by 23.3 ps.
+At FF both are slower than planned, by 35.4 ps in the bank and 43.0 ps in the result partition, and the two differ by 7.6 ps in the other direction.
+These figures come before the real clock trees, and the figures from the routed partitions will set the top's boundary registers.
 
 The top's tree brings ``core_clk`` from its north-edge pin to the five partition clock pins with equal arrival.
-It clocks the top's own ``core_clk`` registers, the boundary registers among them, 250 ps after the partition pins, which is when the partitions' registers are clocked.
+It clocks the top's ``core_clk`` registers, the boundary registers among them, at the partitions' mean register arrival, which is 250 ps after the partition pins at the target.
 Broadcast, register bus, packet descriptor and verdict paths therefore time like ordinary register paths.
 The boundary registers are kept within 30 ps of the partitions' mean register arrival at every corner.
 The top takes each partition's insertion delay from the views of the routed partition, because an earlier abstract's clock latency differs from the routed one.
@@ -546,31 +659,32 @@ Hold margins and the B0 ECO
 
 B0 starts from each routed A0 database with the floorplan, macros, grid, clock tree and scan order frozen.
 It may add or resize at most 4% of the instances and move at most 2%, and setup must still be met at 1.0 GHz.
-The allowances are counted on the routed A0 instances, and the estimates are these.
+The allowances are counted on the routed A0 instances.
+Until then the placed cell counts of run 05 give these figures.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 18 20 14 32
 
    * - Level
-     - Instances (estimate)
+     - Placed cells (run 05)
      - Added or resized, 4%
      - Moved, 2%
      - Pins repaired to B0 hold in A0
    * - each bank
-     - 28,000
-     - 1,120
-     - 560
+     - 30,394
+     - 1,215
+     - 607
      - 4 × 138 macro inputs and 88 partition inputs, 640 in all
    * - result
-     - 18,000
-     - 720
-     - 360
+     - 18,920
+     - 756
+     - 378
      - 4 × 138 + 8 × 80 = 1,192 macro inputs and 192 partition inputs, 1,384 in all
    * - top
-     - 8,000
-     - 320
-     - 160
+     - 16,169
+     - 646
+     - 323
      - none
 
 A staging flop driving a ``fakeram_256x128`` data input at FF arrives about 56 ps after the clock, against 50 ps of hold and B0's 10 ps of uncertainty.
@@ -585,6 +699,8 @@ Cell ceilings
 ~~~~~~~~~~~~~
 
 The cell ceilings in the limits are twice the estimates, 2 × 28,000 = 56,000 for a bank, 2 × 18,000 = 36,000 for the result partition and 2 × 8,000 = 16,000 for the top's own cells.
+They apply to the synthesized netlists, which stay well below them (see `Sizes`_).
+Note that the placed top exceeds 16,000 cells, because placement adds the port buffers and the bus repeaters.
 
 Verification
 ------------
@@ -599,5 +715,5 @@ RTL status
 ----------
 
 The RTL is not frozen.
-The wrappers for the SRAMs, the clock gate and the reset synchronizer are written, and the units are being written from this plan and *Chinhoyi-PME ports and registers*.
-Until the first synthesis, ``NUM_PREFIXES`` stays at 48 and all sizes in this plan are estimates.
+Every unit is written at full size with ``NUM_PREFIXES`` at 56, and every level has been synthesized and placed through detailed placement, with scan stitched (run 05).
+Clock trees and routing are not done at any level, so hold at FF, extraction, IR drop and sign-off beyond the early checks are still to come.

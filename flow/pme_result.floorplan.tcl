@@ -24,14 +24,16 @@ set counter_width  [expr {[$counter_master getWidth] / double($dbu)}]
 set counter_height [expr {[$counter_master getHeight] / double($dbu)}]
 set halo   $::env(MACRO_HALO)
 set margin $macro_pitch
-set core_width [snap_up [expr {2 * $table_width + $::env(LOGIC_COLUMN)}] [expr {4 * $site_width}]]
 set blocked [expr {2 * ($table_width + $halo) * (2 * $table_height + $halo) +
   4 * (2 * $counter_width + 2 * $halo) * ($counter_height + $halo)}]
 set free [expr {$cell_area * 100.0 / $::env(CORE_UTILIZATION)}]
 # Register files sit on the rule tables, since a thin gap between them only crowds the router; the north strip above them
 # is kept 10 um or more for the pins and the counter logic.
+# The macro stack sets the height, so the utilization sets the width, down to the narrowest logic column.
 set least_height [expr {2 * $table_height + 2 * $counter_height + 10}]
-set core_height [snap_up [expr {max(($free + $blocked) / $core_width, $least_height)}] $macro_pitch]
+set core_height [snap_up $least_height $macro_pitch]
+set least_width [expr {2 * $table_width + $::env(LOGIC_COLUMN)}]
+set core_width [snap_up [expr {max(($free + $blocked) / $core_height, $least_width)}] [expr {4 * $site_width}]]
 set die_width  [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \

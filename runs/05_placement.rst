@@ -19,7 +19,7 @@ Setup is met at every level at SS on ideal clocks, apart from 0.4 ps on one ``pb
      - 65.88 x 252.72
      - 30,394
      - 4,867.8
-     - 55.5%
+     - 54.5%
      - 4.4%
      - +52.2 (core_clk)
      - +30.4
@@ -27,7 +27,7 @@ Setup is met at every level at SS on ideal clocks, apart from 0.4 ps on one ``pb
      - 65.88 x 250.56
      - 18,920
      - 3,097.7
-     - 59.3%
+     - 52.3%
      - 5.1%
      - +76.5 (core_clk)
      - +29.7
@@ -41,7 +41,7 @@ Setup is met at every level at SS on ideal clocks, apart from 0.4 ps on one ``pb
      - +33.6
 
 Shift mode meets its 10 ns clocks at every level.
-Utilization is cell area over the core less the macros and their halos.
+Utilization is cell area over the core less the union of the macros and their halos, as the floorplan and scan target check measures it.
 The top's SLVT is barred, because the bus repeaters took it to 34.7% of cells.
 
 Scan chains, as stitched by location: bank 1,465, 1,465, 1,465 and 1,466 flops; result partition 1,044, 1,044, 1,044 and 1,045; top 107 and 108 on ``core_clk``, 136 on ``axi_clk`` and 1,060 on ``pb_clk``.

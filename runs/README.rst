@@ -91,8 +91,18 @@ No level has been routed yet, so overflow and DRC counts are not measured.
      - 2,864.4
      - `05 Placement at commit 1359adf`_
 
+   * - 06
+     - result
+     - detailed placement
+     - 0 (+77.7)
+     - 0
+     - +24.7
+     - 
+     - `06 Result partition outline at 54%`_
+
 .. _01 Synthesis and sizing: 01_synthesis_sizing.rst
 .. _02 First placement of every level: 02_first_placement.rst
 .. _03 Bench on the RTL as the mutation run reads it: 03_mutation_read.rst
 .. _04 Pass-through bus and verdict port at the top: 04_top_pass_through.rst
 .. _05 Placement at commit 1359adf: 05_placement.rst
+.. _06 Result partition outline at 54%: 06_result_outline.rst

@@ -23,7 +23,7 @@ The RTL is not frozen.
 | Hold at FF, B0's 10 ps | met | not measured yet | |
 | Max transition | 180 ps (A0), 120 ps (B0) | 180 ps met but one pin of the top (182.1 ps) | [runs/05](runs/05_placement.rst) |
 | SLVT share | at most 32% of cells | bank 4.4%, result 5.1%, top 0% | [runs/05](runs/05_placement.rst) |
-| Utilization at the floorplan | bank 50%, result 54% | bank 49.6%, result 53.5% | [runs/02](runs/02_first_placement.rst) |
+| Utilization at the floorplan | bank 50%, result 54% | bank 49.6%, result 45.8% (open) | [runs/06](runs/06_result_outline.rst) |
 | Cells, synthesized | bank 28,000, result 18,000, top 8,000 (ceilings twice that) | bank 25,838, result 15,187, top 4,001 | [runs/01](runs/01_synthesis_sizing.rst) |
 | Hold buffers, static IR drop, B0 ECO limits | see doc/plan.rst | not measured yet | |
 
@@ -41,6 +41,7 @@ Open:
 
 - Clock trees, routing, antenna repair, fill, GDS, partition views from routed layouts, and the whole `signoff run` of every level in both modes.
 - One `pb_clk` path of the top misses setup by 0.4 ps at placement and one pin's transition is 2.1 ps over 180 ps.
+- The result partition starts at 45.8% utilization, not 54%: its macro stack sets the height, and at 54% its trial global route failed (run 06).
 - The result partition's trial global route shows one crowded area where its logic column meets the register files (128% at (44.5, 168.7) um).
 - The placed top holds 16,169 cells, mostly port buffers and the pass-through bus repeaters, against 16,000 in its limits; its synthesized netlist has 4,001.
 - Coverage is not yet measured in CI. The scan shift simulation, the four-state simulation, flat timing across the levels and the hold-buffer and IR figures do not exist yet.
