@@ -40,6 +40,40 @@ Setup is met at every level at SS on ideal clocks, apart from 0.4 ps on one ``pb
      - core_clk +139.4, axi_clk +458.6, pb_clk -0.4
      - +33.6
 
+The worst path of each level and clock in functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, clock
+     - Start
+     - End
+     - Slack (ps)
+   * - bank, core_clk
+     - ``bc_valid`` (input, 550 ps budget)
+     - ``u_window.tag_align[1][1]``
+     - +52.2
+   * - result, core_clk
+     - ``u_regs.request_address[4]``
+     - ``u_regs.rb_rdata[1]``
+     - +76.5
+   * - result, core_clk, from an SRAM
+     - ``u_counters.g_bank[0].u_count_high.u_macro``
+     - ``u_counters.g_bank[0].write_value[63]``
+     - +84.0
+   * - top, core_clk
+     - ``vd_ready`` (input, 450 ps budget)
+     - ``u_result`` (its ``vd_ready`` pin, by the partition's view)
+     - +139.4
+   * - top, axi_clk
+     - ``u_bridge.xfer_ack``
+     - ``u_axi.xfer_addr[10]``
+     - +458.6
+   * - top, pb_clk
+     - ``u_pass_west.out_data[326]``
+     - ``u_pass_east.out_data[326]``
+     - -0.4
+
 Shift mode meets its 10 ns clocks at every level.
 Utilization is cell area over the core less the union of the macros and their halos, as the floorplan and scan target check measures it.
 The top's SLVT is barred, because the bus repeaters took it to 34.7% of cells.
