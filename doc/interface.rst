@@ -194,7 +194,7 @@ Latency and throughput
 ----------------------
 
 Latency is counted in ``core_clk`` cycles from the edge that accepts a packet's last word at ``pl_`` to the edge that transfers its verdict at ``vd_``.
-With ``vd_ready`` high it is at most 17 cycles, plus one for every cycle held for an AXI-Lite access (see `Tables under traffic`_), and never more than 20.
+With ``vd_ready`` high it is at most 17 cycles, plus one for every cycle held for an AXI-Lite access (see `Tables under traffic`_) within the 8 cycles that follow the packet's last word, and never more than 20. A held cycle later than that adds nothing.
 
 .. _Throughput:
 

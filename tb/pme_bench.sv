@@ -11,6 +11,7 @@ package pme_bench_pkg;
   localparam int LATENCY_PLAIN = 17;
   localparam int AXI_RESPONSE_LIMIT = 40;
   localparam int COUNTER_SLACK = 24;
+  localparam int LIST_PREFIX = 44;
 
   class pme_bench;
 
@@ -101,6 +102,9 @@ package pme_bench_pkg;
     longint    axi_abort_until = -1000;
     int        hold_run = 0;
     int        pl_hold_cycles = 0;
+    longint    held_cycles[$];
+    int        probe_latency = -1;
+    int        probe_held = 0;
 
     bit        axi_busy = 1'b0;
 
@@ -290,6 +294,9 @@ package pme_bench_pkg;
           outcome_by_seq.delete((int'(packet.seq) + 65536 - 512) % 65536);
       end
 
+      if (packet.latency_probe)
+        check_probe_latency(packet, latency);
+
       // Latency while vd_ready is high
       if (last_ready_low < packet.last_cycle - 40) begin
         int limit;
@@ -299,6 +306,35 @@ package pme_bench_pkg;
           latency_max = latency;
         if (latency > limit)
           fail($sformatf("seq %0d: latency %0d cycles, limit %0d", packet.seq, latency, limit));
+      end
+    endfunction
+
+    // A held cycle adds one to the latency of the packets in the banks, and equal packets that meet no held cycle
+    // have equal latency. Cycles 1 to 6 after the last word are counted as in the banks, later ones may or may not be.
+    function automatic void check_probe_latency(pme_packet packet, int latency);
+      int early;
+      int late;
+      early = 0;
+      late = 0;
+      foreach (held_cycles[i]) begin
+        longint after;
+        after = held_cycles[i] - packet.last_cycle;
+        if (after >= 1 && after <= 6)
+          early++;
+        else if (after > 6)
+          late++;
+      end
+      if (early == 0 && late == 0) begin
+        if (probe_latency < 0)
+          probe_latency = latency;
+        else if (latency != probe_latency)
+          fail($sformatf("seq %0d: latency %0d cycles, %0d for an equal packet", packet.seq, latency, probe_latency));
+      end else if (probe_latency >= 0) begin
+        if (early > 0)
+          probe_held++;
+        if (latency < probe_latency + early || latency > probe_latency + early + late)
+          fail($sformatf("seq %0d: latency %0d cycles with %0d held cycles in the banks and %0d later, %0d without",
+                         packet.seq, latency, early, late, probe_latency));
       end
     endfunction
 
@@ -348,6 +384,13 @@ package pme_bench_pkg;
                  vif.vd_ready, vif.vd_data);
       if (!in_reset && vif.pl_valid === 1'b1 && vif.pl_ready === 1'b1)
         accept_word();
+
+      // Note held cycles for the latency probe
+      if (!in_reset && vif.pl_valid === 1'b1 && vif.pl_ready !== 1'b1) begin
+        held_cycles.push_back(vif.core_cycle);
+        if (held_cycles.size() > 64)
+          void'(held_cycles.pop_front());
+      end
 
       // Check pl_ready inside a packet
       if (!in_reset && core_checks_on && word_index > 0 && vif.pl_valid === 1'b1 && vif.pl_ready !== 1'b1) begin
@@ -1196,6 +1239,8 @@ package pme_bench_pkg;
       expect_register(RESULT_BASE | RESULT_RULE_READ, 32'h0, "RULE_READ");
       expect_register(RESULT_BASE | 20'h002C, 32'h0, "unused result address");
       expect_register(RESULT_BASE | RESULT_STATUS, 32'h0, "STATUS");
+      write_register(RESULT_BASE | RESULT_STATUS, 32'hFFFFFFFF);
+      expect_register(RESULT_BASE | RESULT_STATUS, 32'h0, "STATUS after a write of ones");
 
       // Check that the write goes first
       axi_write_and_read(RESULT_BASE | RESULT_RULE_DATA, 32'h600DF00D, RESULT_BASE | RESULT_RULE_DATA, data);
@@ -1421,6 +1466,18 @@ package pme_bench_pkg;
       plan.write_rule(1, 8'h02, rule_entry(1'b1, 2, 16'h0202, 0, 0, 0, 16'hFFFF));
       plan.write_rule(2, 8'h03, rule_entry(1'b1, 3, 16'h0303, 0, 0, 0, 16'hFFFF));
       plan.write_rule(3, 8'h04, rule_entry(1'b1, 4, 16'h0404, 12'h5A0, 12'hFF0, 8, 20));
+
+      // Valid entries that no live prefix reaches: those of prefix 63, and of prefix 0 where it is off
+      tail.delete();
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        for (int h = 0; h < 8; h++)
+          plan.write_suffix(b, 8 * 63 + h, suffix_entry(1'b1, 0, 8'hEE, tail));
+        plan.write_rule(b, 8'hEE, rule_entry(1'b1, 14, 16'hEE00 + b, 0, 0, 0, 16'hFFFF));
+      end
+      for (int h = 0; h < 8; h++) begin
+        plan.write_suffix(1, h, suffix_entry(1'b1, 0, 8'hEE, tail));
+        plan.write_suffix(2, h, suffix_entry(1'b1, 0, 8'hEE, tail));
+      end
       program_tables(plan);
 
       valid_gap_percent = 0;
@@ -1591,8 +1648,77 @@ package pme_bench_pkg;
       take_snapshot();
       settle_snapshot_checks();
       $display("[%0.1f ns] snapshots checked, %0d hits, %0d passed", $realtime, hits_total, passed_total);
+      check_long_lists();
       check_counters();
       check_totals();
+    endtask
+
+    // Token prefixes, '<', a byte with bit b set for bank b, '!' and 0x60 + variant
+    function automatic void plan_list_prefixes(pme_tables plan);
+      logic [7:0] tail[$];
+      for (int b = 0; b < NUM_BANKS; b++)
+        for (int v = 0; v < 4; v++) begin
+          int p;
+          int pattern;
+          logic [15:0] rule_id;
+          p = LIST_PREFIX + v;
+          pattern = 8'h90 + 4 * b + v;
+          plan.prefix_value[b][p] = {8'h3C, 8'(1 << b), 8'h21, 8'(8'h60 + v)};
+          plan.prefix_mask[b][p] = {8'hFF, 8'(1 << b), 8'hFF, 8'hFF};
+          for (int h = 0; h < 8; h++)
+            plan.write_suffix(b, 8 * p + h, suffix_entry(1'b1, 0, pattern, tail));
+
+          // Vary bit 4 of the rule number with the variant, and let variant 3 pass near the start only
+          rule_id = 16'(rng.next());
+          rule_id[4] = v[0];
+          plan.write_rule(b, pattern, rule_entry(1'b1, rng.range(0, 15), int'(rule_id), 0, 0, 0,
+                                                 v == 3 ? 60 : 16'hFFFF));
+        end
+    endfunction
+
+    // A packet of tokens, each hit by the banks that its second byte names
+    function automatic pme_packet list_packet(int tokens, int all_banks_percent, int filler_percent);
+      pme_packet packet;
+      packet = new;
+      for (int t = 0; t < tokens; t++) begin
+        logic [3:0] banks;
+        if (rng.chance(filler_percent))
+          repeat (rng.range(1, 3))
+            packet.data.push_back(8'h2E);
+        banks = rng.chance(all_banks_percent) ? 4'hF : 4'(rng.range(1, 15));
+        packet.data.push_back(8'h3C);
+        packet.data.push_back({4'h0, banks});
+        packet.data.push_back(8'h21);
+        packet.data.push_back(8'(8'h60 + rng.range(0, 3)));
+      end
+      for (int i = 0; i < 3; i++)
+        packet.pad[i] = 8'h2E;
+      packet.pkt_class = 12'(rng.next());
+      return packet;
+    endfunction
+
+    // Fill hit lists past 16 from up to four banks a cycle, and read each one back frozen
+    task automatic check_long_lists();
+      pme_tables plan;
+      plan = tables.copy();
+      for (int b = 0; b < NUM_BANKS; b++)
+        for (int p = 0; p < tables.num_prefixes; p++)
+          plan.prefix_mask[b][p] = '0;
+      program_tables(plan);
+      plan_list_prefixes(plan);
+      program_tables(plan);
+      for (int i = 0; i < 20; i++) begin
+        if (i == 0)
+          pending.push_back(list_packet(6, 100, 0));
+        else if (i == 1)
+          pending.push_back(list_packet(12, 0, 0));
+        else
+          pending.push_back(list_packet(rng.range(4, 24), i % 2 ? 60 : 20, 30));
+        drain(4000);
+        take_snapshot();
+        settle_snapshot_checks();
+      end
+      $display("[%0.1f ns] long hit lists checked, %0d hits, %0d passed", $realtime, hits_total, passed_total);
     endtask
 
     // A hit on every word in every bank, while AXI-Lite works on the same tables
@@ -1682,6 +1808,29 @@ package pme_bench_pkg;
       read_counter(1, 8'h20, value);
       drain(40000);
       settle_counter_checks();
+
+      // Packets of 8 words back to back, where a draining lane makes most of the lookups
+      for (int i = 0; i < 160; i++) begin
+        pme_packet packet;
+        packet = new;
+        repeat (32)
+          packet.data.push_back(8'h00);
+        packet.pkt_class = 12'(i);
+        packet.latency_probe = 1'b1;
+        pending.push_back(packet);
+      end
+      wait_core(40);
+      while (pending.size() > 16) begin
+        int bank;
+        bank = rng.range(0, 3);
+        write_register(bank_address(bank, BANK_SUFFIX_READ), bank == 2 ? 32'd264 : 32'd0);
+        write_register(RESULT_BASE | RESULT_RULE_READ, {22'h0, 2'(bank), 8'(8'h10 * (bank + 1))});
+      end
+      drain(40000);
+      $display("[%0.1f ns] table reads between 8-word packets done, %0d packets held in the banks, latency %0d cycles without",
+               $realtime, probe_held, probe_latency);
+      if (probe_held == 0)
+        fail("no held cycle met an 8-word packet in the banks");
       $display("[%0.1f ns] longest AXI-Lite response %0d axi_clk cycles, %0d held cycles inside packets",
                $realtime, axi_response_max, pl_hold_cycles);
       check_counters();
@@ -1753,6 +1902,75 @@ package pme_bench_pkg;
       program_tables(plan);
       queue_packets(30, 4, 200, 8);
       drain(20000);
+      check_counters();
+      check_totals();
+      check_masks_cleared();
+    endtask
+
+    // Bank b, prefix p: '<', 0x40 + p, 0x30 + b, '>'
+    function automatic logic [31:0] mask_test_value(int bank, int p);
+      return {8'h3C, 8'(8'h40 + p), 8'(8'h30 + bank), 8'h3E};
+    endfunction
+
+    // Every prefix of one bank, each followed by two zero bytes
+    function automatic pme_packet mask_test_packet(int bank);
+      pme_packet packet;
+      logic [31:0] value;
+      packet = new;
+      for (int p = 0; p < tables.num_prefixes; p++) begin
+        value = mask_test_value(bank, p);
+        for (int i = 0; i < 4; i++)
+          packet.data.push_back(value[31 - 8 * i -: 8]);
+        packet.data.push_back(8'h00);
+        packet.data.push_back(8'h00);
+      end
+      packet.pkt_class = 12'(bank);
+      return packet;
+    endfunction
+
+    // Set every prefix mask, reset the core, and check that no prefix matches until the masks are set again
+    task automatic check_masks_cleared();
+      pme_tables plan;
+      logic [7:0] tail[$];
+      longint hits_before;
+
+      plan = tables.copy();
+      for (int b = 0; b < NUM_BANKS; b++)
+        for (int p = 0; p < tables.num_prefixes; p++)
+          plan.prefix_mask[b][p] = '0;
+      program_tables(plan);
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        for (int p = 0; p < tables.num_prefixes; p++) begin
+          plan.prefix_value[b][p] = mask_test_value(b, p);
+          plan.prefix_mask[b][p] = 32'hFFFFFFFF;
+          plan.write_suffix(b, 8 * p, suffix_entry(1'b1, 0, 8'hF0 + b, tail));
+        end
+        plan.write_rule(b, 8'hF0 + b, rule_entry(1'b1, 1 + b, 16'hF000 + b, 0, 0, 0, 16'hFFFF));
+      end
+      program_tables(plan);
+
+      pulse_core_reset(4);
+      wait_core(8);
+      hits_before = hits_total;
+      for (int b = 0; b < NUM_BANKS; b++)
+        pending.push_back(mask_test_packet(b));
+      drain(4000);
+      if (hits_total != hits_before)
+        fail("bench error: the model found hits with every mask cleared");
+      $display("[%0.1f ns] no prefix matched after the core reset", $realtime);
+
+      // Set the masks again, without rewriting the kept values
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        clear_counter(b, 8'hF0 + b);
+        for (int p = 0; p < tables.num_prefixes; p++)
+          write_register(prefix_address(b, p, 1'b1), 32'hFFFFFFFF);
+      end
+      for (int b = 0; b < NUM_BANKS; b++)
+        pending.push_back(mask_test_packet(b));
+      drain(4000);
+      if (hits_total - hits_before != NUM_BANKS * tables.num_prefixes)
+        fail($sformatf("bench error: the model found %0d hits with every mask set", hits_total - hits_before));
+      $display("[%0.1f ns] every prefix matched once its mask was set again", $realtime);
       check_counters();
       check_totals();
     endtask

@@ -104,6 +104,7 @@ package pme_tb_pkg;
     longint      first_cycle;
     longint      last_cycle;
     longint      word_cycle[$];
+    bit          latency_probe;
 
     function new();
       pad[0] = 8'h00;
@@ -113,6 +114,7 @@ package pme_tb_pkg;
       seq = '0;
       first_cycle = 0;
       last_cycle = 0;
+      latency_probe = 1'b0;
     endfunction
 
     function int words();
