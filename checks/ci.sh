@@ -27,8 +27,8 @@ step() {
   grep -E "^(PASS|FAIL|ERROR) |^SIGNOFF |^figures:" "$logs/$name.log" | sed 's/^/  /' || true
 }
 
-# Testbench, mutants and the design description on the RTL
-step function signoff run signoff/pme_top.toml --only lock,design,bench,mutants --out "$logs/signoff-function"
+# Testbench, coverage, mutants and the design description on the RTL
+step function signoff run signoff/pme_top.toml --only lock,design,bench,coverage,mutants --out "$logs/signoff-function"
 
 # Every level through detailed placement, with the stages' own checks
 step place make all

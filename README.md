@@ -32,7 +32,8 @@ The RTL is not frozen.
 Closed:
 
 - Specification, reference model, RTL of every unit at full size, and a self-checking testbench of eleven runs that passes on the RTL and on the RTL as the mutation run reads it.
-- The mutation check passes its bars on commit d7c2fd2 (`signoff run --only mutants`); six mutants survive and are getting better tests: one inverted bit in a hit list entry, the history lane of an encoder result, the priority encoder's found flag, the first-slot select of a hit list entry, the reset term of a mask word's clock gate, and the reset of ingress's hold register.
+- The mutation check catches 30 of 30 mutants and 19 of 20 in control logic (commit bb6959d). The one survivor, `enc_lane == lane[0]` stuck at 1 in a bank's window, is believed to change no output, because a draining lane's candidates always lie deeper than those the filling lane writes; a side-by-side simulation of 3 million cycles found no difference, but nothing proves it.
+- Line coverage 99.7% and branch coverage 99.65% (commit bb6959d). The one branch not reached is the tag-mismatch flag in `pme_result_regs`, which the ports cannot provoke in a correct design.
 - Constraints for both modes at every level, and the layout flow from synthesis through detailed placement with scan stitched, at every level, from committed files.
 - Equivalence of the bank's netlist after global placement with its RTL.
 - The early sign-off of every level (`signoff run --early`) and the floorplan and scan target check.
@@ -44,7 +45,7 @@ Open:
 - The result partition starts at 45.8% utilization, not 54%: its macro stack sets the height, and at 54% its trial global route failed (run 06).
 - The result partition's trial global route shows one crowded area where its logic column meets the register files (128% at (44.5, 168.7) um).
 - The placed top holds 16,169 cells, mostly port buffers and the pass-through bus repeaters, against 16,000 in its limits; its synthesized netlist has 4,001.
-- Coverage is not yet measured in CI. The scan shift simulation, the four-state simulation, flat timing across the levels and the hold-buffer and IR figures do not exist yet.
+- The scan shift simulation, the four-state simulation, flat timing across the levels and the hold-buffer and IR figures do not exist yet.
 
 ## How to build and test
 
@@ -53,7 +54,7 @@ Make `build/` a link to a folder of your own, since a build takes a few gigabyte
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the bench and mutation check, placement of every level, equivalence of the bank, the target checks and the early sign-off of every level (about 20 minutes) |
+| `make ci` | The test command: the bench, coverage and mutation checks, placement of every level, equivalence of the bank, the target checks and the early sign-off of every level (about 20 minutes) |
 | `make all` | Places and draws every level, the partitions first |
 | `make place-pme_bank` | One level through detailed placement and its reports (also `synth-`, `floorplan-`, `abstract-`) |
 | `make LEVEL=pme_bank equiv` | Proves a level's placed netlist equal to its RTL |
