@@ -84,7 +84,23 @@ $(BUILD)/synth.v: $(BUILD)/synth.stamp
 4_global_place_INPUTS = $(BUILD)/3_power.odb flow/global_place.tcl $(wildcard flow/$(LEVEL).place.tcl)
 5_scan_stitch_INPUTS  = $(BUILD)/4_global_place.odb flow/scan_stitch.tcl
 6_detail_place_INPUTS = $(BUILD)/5_scan_stitch.odb flow/detail_place.tcl
-script_of = $(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1))
+7_cts_INPUTS          = $(BUILD)/6_detail_place.odb flow/clock_tree.tcl flow/boundary.tcl
+8_grt_INPUTS          = $(BUILD)/7_cts.odb flow/global_route.tcl flow/boundary.tcl
+9_drt_INPUTS          = $(BUILD)/8_grt.odb flow/detail_route.tcl
+final_INPUTS          = $(BUILD)/9_drt.odb flow/final.tcl
+script_of = $(or $($(1)_SCRIPT),$(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1)))
+7_cts_SCRIPT = clock_tree
+8_grt_SCRIPT = global_route
+9_drt_SCRIPT = detail_route
+
+# Repair after the tree times both corners of hold in one session
+7_cts_CORNERS = SS FF
+8_grt_CORNERS = SS FF
+final_CORNERS = SS FF
+7_cts_SETTINGS = $(ROUTE_SETTINGS)
+8_grt_SETTINGS = $(ROUTE_SETTINGS)
+9_drt_SETTINGS = $(ROUTE_SETTINGS)
+final_SETTINGS = $(ROUTE_SETTINGS)
 FLOW_COMMON = flow/open.tcl flow/checks.tcl flow/$(LEVEL).mk $(SDC_FUNC) constraints/common.sdc $(LEVEL_INPUTS)
 
 $(BUILD)/1_floorplan.stamp: $(BUILD)/synth.v $(LEVEL_INPUTS)
@@ -93,14 +109,18 @@ $(BUILD)/3_power.stamp: $(BUILD)/2_scan_swap.odb
 $(BUILD)/4_global_place.stamp: $(BUILD)/3_power.odb
 $(BUILD)/5_scan_stitch.stamp: $(BUILD)/4_global_place.odb
 $(BUILD)/6_detail_place.stamp: $(BUILD)/5_scan_stitch.odb
+$(BUILD)/7_cts.stamp: $(BUILD)/6_detail_place.odb
+$(BUILD)/8_grt.stamp: $(BUILD)/7_cts.odb
+$(BUILD)/9_drt.stamp: $(BUILD)/8_grt.odb
+$(BUILD)/final.stamp: $(BUILD)/9_drt.odb
 $(BUILD)/reports.stamp $(BUILD)/abstract.stamp: $(BUILD)/6_detail_place.odb
 
 $(BUILD)/%.stamp: FORCE
-	$(call stamp,$($*_INPUTS) $(FLOW_COMMON),$(LAYOUT_SETTINGS) $(VTS) $(DONT_USE) $(MACROS) $(MACRO_LEFS))
+	$(call stamp,$($*_INPUTS) $(FLOW_COMMON),$(LAYOUT_SETTINGS) $($*_SETTINGS) $(VTS) $(DONT_USE) $(MACROS) $(MACRO_LEFS))
 
 $(BUILD)/%.odb: $(BUILD)/%.stamp
 	@echo "layout: $(LEVEL) $*"
-	STAGE=$* BUILD_DIR=$(BUILD) SDC_FUNC=$(SDC_FUNC) $(LAYOUT_SETTINGS) \
+	STAGE=$* BUILD_DIR=$(BUILD) SDC_FUNC=$(SDC_FUNC) $(LAYOUT_SETTINGS) $($*_SETTINGS) $(if $($*_CORNERS),CORNERS="$($*_CORNERS)") \
 	$(pnr) flow/$(call script_of,$*).tcl 2>&1 | tee $(BUILD)/$*.log
 
 # Reports of the placed level
@@ -135,6 +155,38 @@ $(BUILD)/views/$(TOP).lef: $(BUILD)/abstract.stamp
 	  CORNER=$$corner BUILD_DIR=$(BUILD) SDC_FUNC=$(SDC_FUNC) $(LAYOUT_SETTINGS) \
 	  $(pnr) flow/abstract.tcl 2>&1 | tee $(BUILD)/abstract_$$corner.log; \
 	done
+
+# Routed level: clock tree, global and detailed route, fill, final views and reports
+$(BUILD)/final.png: $(BUILD)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD) PICTURE_DEF=$(BUILD)/final.def PICTURE=$@ \
+	  openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(BUILD)/final_picture.log
+
+# GDS of the routed level, streamed from its DEF with the cells' and blocks' layouts
+CELL_GDS = $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py $(BLOCK_GDS)
+	@echo "gds: $(LEVEL)"
+	KLAYOUT_TECH=$(KLAYOUT_TECH) DEF_FILE=$(BUILD)/final.def GDS_FILE=$@ GDS_FILES="$(CELL_GDS) $(BLOCK_GDS)" \
+	  klayout -zz -r flow/gds.py 2>&1 | tee $(BUILD)/gds.log
+
+# Views of a routed partition, one corner a session
+$(BUILD)/views.stamp: $(BUILD)/final.odb
+$(BUILD)/views.stamp: FORCE
+	$(call stamp,$(BUILD)/final.odb flow/abstract.tcl $(FLOW_COMMON),$(LAYOUT_SETTINGS) $(ROUTE_SETTINGS))
+
+$(BUILD)/views/$(TOP).routed: $(BUILD)/views.stamp
+	@echo "views: $(LEVEL)"
+	for corner in SS TT FF; do \
+	  CORNER=$$corner FROM=final BUILD_DIR=$(BUILD) SDC_FUNC=$(SDC_FUNC) $(LAYOUT_SETTINGS) $(ROUTE_SETTINGS) \
+	  $(pnr) flow/abstract.tcl 2>&1 | tee $(BUILD)/views_$$corner.log; \
+	done
+	touch $@
+
+.PHONY: route gds views
+route: $(BUILD)/final.odb $(BUILD)/final.png
+gds: $(BUILD)/final.gds
+views: $(BUILD)/views/$(TOP).routed
 
 # Equivalence of the netlist after global placement with the RTL
 comma := ,
@@ -175,6 +227,26 @@ readme-picture:
 picture-script:
 	openroad -no_init -no_splash -exit flow/picture.tcl
 
+# Four-state simulation: no control output unknown after reset
+FOUR_STATE_FILES = $(sort $(wildcard rtl/*.v)) $(wildcard macros/*.v) checks/four_state_tb.sv
+
+.PHONY: four-state four-state-selftest
+four-state:
+	@echo "four-state: RTL of commit $$(git rev-parse --short HEAD 2>/dev/null)"
+	$(simulate) --top four_state_tb $(FOUR_STATE_FILES)
+
+# The same on a copy whose verdict valid flag has lost its reset, which must fail
+four-state-selftest:
+	rm -rf build/four_state/unreset && mkdir -p build/four_state/unreset
+	cp -r rtl build/four_state/unreset/
+	patch -s -p1 -d build/four_state/unreset < tests/cases/four_state_unreset_verdict.patch
+	if $(simulate) --top four_state_tb build/four_state/unreset/rtl/*.v $(wildcard macros/*.v) checks/four_state_tb.sv \
+	  > build/four_state/unreset.log 2>&1; then \
+	  echo "four-state: the damaged copy passed"; exit 1; \
+	else \
+	  echo "four-state: the damaged copy failed: $$(grep -m1 'four-state: FAIL' build/four_state/unreset.log)"; \
+	fi
+
 # Checks of every landing
 .PHONY: ci
 ci:
@@ -186,10 +258,24 @@ all:
 	$(MAKE) LEVEL=pme_result place picture
 	$(MAKE) LEVEL=pme_top place picture
 
+# Every level routed, streamed and signed off, the partitions first; a
+# failing level does not stop the next, and the exit status tells of all three
+SIGNOFF_OUT = build/signoff
+.PHONY: signoff
+signoff:
+	status=0; \
+	for level in pme_bank pme_result; do \
+	  $(MAKE) LEVEL=$$level route gds views && \
+	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
+	done; \
+	$(MAKE) LEVEL=pme_top PARTITION_VIEWS=views route gds && \
+	signoff run signoff/pme_top.toml --out $(SIGNOFF_OUT)/pme_top || status=1; \
+	exit $$status
+
 # Targets by level name
 define level_targets
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) picture-$(1) abstract-$(1)
-synth-$(1) floorplan-$(1) place-$(1) picture-$(1) abstract-$(1):
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) picture-$(1) abstract-$(1) route-$(1) gds-$(1) views-$(1)
+synth-$(1) floorplan-$(1) place-$(1) picture-$(1) abstract-$(1) route-$(1) gds-$(1) views-$(1):
 	$$(MAKE) LEVEL=$(1) $$(firstword $$(subst -, ,$$@))
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))

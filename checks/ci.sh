@@ -30,6 +30,10 @@ step() {
 # Testbench, coverage, mutants and the design description on the RTL
 step function signoff run signoff/pme_top.toml --only lock,design,bench,coverage,mutants --out "$logs/signoff-function"
 
+# No control output unknown after reset, and the check itself on a damaged copy
+step four-state make four-state
+step four-state-selftest make four-state-selftest
+
 # Every level through detailed placement, with the stages' own checks
 step place make all
 
