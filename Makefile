@@ -247,6 +247,45 @@ four-state-selftest:
 	  echo "four-state: the damaged copy failed: $$(grep -m1 'four-state: FAIL' build/four_state/unreset.log)"; \
 	fi
 
+# Scan shift simulation through every chain of a placed level
+SCAN_DIR = build/scan
+SCAN_STAGE ?= 6_detail_place
+SCAN_PARTS = $(if $(filter pme_top,$(LEVEL)),$(foreach part,pme_bank pme_result,$(SCAN_DIR)/$(part).v))
+
+.PHONY: scan-netlist scan-shift scan-shift-selftest
+scan-netlist:
+	mkdir -p $(SCAN_DIR)
+	STAGE=$(SCAN_STAGE) BUILD_DIR=$(BUILD) NETLIST=$(SCAN_DIR)/$(LEVEL).v $(pnr) flow/netlist.tcl > $(SCAN_DIR)/$(LEVEL).netlist.log
+
+# Cell models from the slow Liberty files, in a folder of the build
+$(SCAN_DIR)/cells.v: $(SS_LIBS)
+	mkdir -p $(SCAN_DIR)/lib
+	for lib in $(SS_LIBS); do \
+	  case $$lib in *.gz) zcat $$lib > $(SCAN_DIR)/lib/$$(basename $$lib .gz) ;; *) cp $$lib $(SCAN_DIR)/lib/ ;; esac; \
+	done
+	yosys -q -p "$(foreach lib,$(notdir $(SS_LIBS:.gz=)),read_liberty -ignore_miss_func $(SCAN_DIR)/lib/$(lib);) write_verilog -noattr $@"
+
+scan-shift: $(SCAN_DIR)/cells.v
+	$(if $(SCAN_PARTS),$(foreach part,pme_bank pme_result,$(MAKE) MAKEOVERRIDES= LEVEL=$(part) BUILD=build/$(part) scan-netlist;))
+	$(MAKE) scan-netlist
+	python3 checks/scan_shift.py $(TOP) $(SCAN_DIR)/$(LEVEL).v $(SCAN_DIR)/$(LEVEL)_tb.sv \
+	  --models $(SCAN_DIR)/cells.v $(wildcard macros/*.v) $(SCAN_PARTS)
+	$(simulate) --top scan_shift_tb $(SCAN_DIR)/cells.v $(wildcard macros/*.v) $(SCAN_PARTS) \
+	  $(SCAN_DIR)/$(LEVEL).v $(SCAN_DIR)/$(LEVEL)_tb.sv
+
+# The same on a bank whose first scan input is tied low, which must fail
+scan-shift-selftest: $(SCAN_DIR)/cells.v
+	$(MAKE) MAKEOVERRIDES= LEVEL=pme_bank BUILD=build/pme_bank scan-netlist
+	sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(SCAN_DIR)/pme_bank.v > $(SCAN_DIR)/pme_bank_cut.v
+	python3 checks/scan_shift.py pme_bank $(SCAN_DIR)/pme_bank_cut.v $(SCAN_DIR)/pme_bank_cut_tb.sv \
+	  --models $(SCAN_DIR)/cells.v $(wildcard macros/*.v)
+	if $(simulate) --top scan_shift_tb $(SCAN_DIR)/cells.v $(wildcard macros/*.v) $(SCAN_DIR)/pme_bank_cut.v \
+	  $(SCAN_DIR)/pme_bank_cut_tb.sv > $(SCAN_DIR)/pme_bank_cut.log 2>&1; then \
+	  echo "scan_shift: the cut chain passed"; exit 1; \
+	else \
+	  echo "scan_shift: the cut chain failed: $$(grep -m1 'does not repeat' $(SCAN_DIR)/pme_bank_cut.log)"; \
+	fi
+
 # Checks of every landing
 .PHONY: ci
 ci:

@@ -37,6 +37,10 @@ step four-state-selftest make four-state-selftest
 # Every level through detailed placement, with the stages' own checks
 step place make all
 
+# A shift through all 24 chains of the placed slice, and the check itself on a cut chain
+step scan-shift make LEVEL=pme_top scan-shift
+step scan-shift-selftest make scan-shift-selftest
+
 # The bank's netlist after global placement against its RTL
 step equivalence make LEVEL=pme_bank equiv
 
