@@ -286,6 +286,23 @@ scan-shift-selftest: $(SCAN_DIR)/cells.v
 	  echo "scan_shift: the cut chain failed: $$(grep -m1 'does not repeat' $(SCAN_DIR)/pme_bank_cut.log)"; \
 	fi
 
+# SLVT share and hold buffer area of a placed or routed level
+CELL_STAGE ?= 6_detail_place
+
+.PHONY: cell-targets cell-targets-selftest
+cell-targets:
+	python3 checks/cell_targets.py $(LEVEL) $(BUILD)/$(CELL_STAGE).def
+
+# The same on a bank whose cells are all turned SLVT, which must fail
+cell-targets-selftest:
+	mkdir -p build/checks
+	sed -E 's/^(    - [^ ]+ [A-Za-z0-9]+_ASAP7_75t_)[RL] /\1SL /' build/pme_bank/$(CELL_STAGE).def > build/checks/all_slvt.def
+	if python3 checks/cell_targets.py pme_bank build/checks/all_slvt.def > build/checks/all_slvt.log; then \
+	  echo "cell_targets: the all-SLVT bank passed"; exit 1; \
+	else \
+	  echo "cell_targets: the all-SLVT bank failed: $$(grep -m1 '^FAIL' build/checks/all_slvt.log)"; \
+	fi
+
 # Checks of every landing
 .PHONY: ci
 ci:

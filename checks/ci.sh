@@ -50,6 +50,10 @@ for level in pme_bank pme_result pme_top; do
     --settings "flow/$level.mk" --limits "signoff/$level.limits.toml"
 done
 step targets-selftest checks/floorplan_selftest.sh build/pme_bank/6_detail_place.def
+for level in pme_bank pme_result pme_top; do
+  step "cells-$level" make LEVEL=$level cell-targets
+done
+step cells-selftest make cell-targets-selftest
 
 # Constraints and taps of every level before routing
 step early-pme_bank signoff run signoff/pme_bank.toml --early build/pme_bank/4_global_place.def --out "$logs/early-pme_bank"
