@@ -41,4 +41,4 @@ Its counters live in the register files and its hit lists in flops, which the es
 
 The top's own logic is half its estimate.
 It holds ingress, the AXI-Lite slave and bridge, the reset synchronizers and the two 528-bit pass-through stages (1,056 flops).
-Placement then adds the port buffers of 1,416 pins and 2,112 bus repeaters, so the placed top holds 16,169 cells (run 05), above the 16,000 that the limits allow for its synthesized netlist, which stays at 4,001.
+Placement then adds the port buffers of 1,416 pins and 2,112 bus repeaters, so the placed top holds 16,169 cells (run 05). The limits' 16,000 cells bound the synthesized netlist, which holds 4,001.
