@@ -1257,6 +1257,60 @@ package pme_bench_pkg;
       end
     endtask
 
+    // Read back every prefix of one bank with two complementary patterns. Each mask is read twice after
+    // writes of other data, to catch a read that also stores the last write data.
+    task automatic check_prefix_readback(int bank);
+      logic [31:0] value_word[$];
+      logic [31:0] mask_word[$];
+      logic [31:0] data;
+      int mismatches;
+
+      for (int p = 0; p < tables.num_prefixes; p++) begin
+        value_word.push_back(rng.next());
+        mask_word.push_back(rng.next());
+      end
+      mismatches = 0;
+
+      for (int pass = 0; pass < 2; pass++) begin
+        // Write values and masks
+        for (int p = 0; p < tables.num_prefixes; p++) begin
+          write_register(prefix_address(bank, p, 1'b0), pass ? ~value_word[p] : value_word[p]);
+          write_register(prefix_address(bank, p, 1'b1), pass ? ~mask_word[p] : mask_word[p]);
+        end
+
+        // Read them back
+        for (int p = 0; p < tables.num_prefixes; p++)
+          for (int r = 0; r < 3; r++) begin
+            logic [31:0] expected;
+            bit mask;
+            string name;
+            string which;
+            mask = r < 2;
+            expected = mask ? tables.prefix_mask[bank][p] : tables.prefix_value[bank][p];
+            name = "PREFIX_VALUE";
+            if (mask)
+              name = "PREFIX_MASK";
+            which = "";
+            if (r == 1)
+              which = " on the second read";
+            read_register(prefix_address(bank, p, mask), data);
+            if (data !== expected) begin
+              mismatches++;
+              if (mismatches <= 4)
+                fail($sformatf("pass %0d: %s[%0d] of bank %0d reads %h%s, written %h", pass, name, p, bank, data,
+                               which, expected));
+            end
+          end
+      end
+
+      // Turn the prefixes off again
+      for (int p = 0; p < tables.num_prefixes; p++)
+        write_register(prefix_address(bank, p, 1'b1), 32'h0);
+      expect_register(prefix_address(bank, tables.num_prefixes - 1, 1'b1), 32'h0, "PREFIX_MASK after clearing");
+      $display("[%0.1f ns] %0d prefixes of bank %0d read back with two patterns, %0d mismatches", $realtime,
+               tables.num_prefixes, bank, mismatches);
+    endtask
+
     // Send a few packets before any table is written
     task automatic check_unprogrammed();
       set_alphabet(0);
@@ -1408,6 +1462,10 @@ package pme_bench_pkg;
       check_counters();
       check_totals();
       random_strobe = 1'b0;
+
+      // Read back every prefix once in the bench, last, where it changes none of the traffic above
+      if (seed == 1)
+        check_prefix_readback(1);
     endtask
 
     task automatic run_boundary();
