@@ -44,7 +44,7 @@ Open:
 - One `pb_clk` path of the top misses setup by 0.4 ps at placement and one pin's transition is 2.1 ps over 180 ps.
 - The result partition starts at 45.8% utilization, not 54%: its macro stack sets the height, and at 54% its trial global route failed (run 06).
 - The result partition's trial global route shows one crowded area where its logic column meets the register files (128% at (44.5, 168.7) um).
-- The scan shift simulation, the four-state simulation, flat timing across the levels and the hold-buffer and IR figures do not exist yet.
+- The three random bench runs do not repeat exactly: with the same seed, Verilator sometimes orders the bench's edge tasks differently, and the shared random generator is then drawn in another order. Every outcome seen passed, but a failure found there may not come back on a second run.
 
 ## How to build and test
 
