@@ -465,9 +465,9 @@ The outcome wherever two requests meet on one resource is as follows.
 Resets
 ------
 
-Each clock domain has its own reset, which is asserted and released through two synchronizer flip-flops on its clock.
-The first stage takes the domain's ready and valid outputs low, and the second resets its logic.
-The outputs stay low until both stages have been released, so no port accepts a transfer while the logic behind it is in reset, and a transfer can complete in the first cycle after that.
+Each clock domain has its own reset, which is asserted and released through a synchronizer of two flip-flops on its clock and one more flip-flop behind it.
+The synchronizer's output takes the domain's ready and valid outputs low, and the flip-flop behind it resets the domain's logic.
+The outputs stay low until both have been released, so no port accepts a transfer while the logic behind it is in reset, and a transfer can complete in the first cycle after that.
 
 .. list-table::
    :header-rows: 1
@@ -480,7 +480,7 @@ The outputs stay low until both stages have been released, so no port accepts a 
    * - ``axi_rst_n``
      - The AXI-Lite ready and valid outputs go low, and the response of an access in flight is lost. The access itself may still take effect. Payload traffic and verdicts continue undisturbed
    * - ``pb_rst_n``
-     - Both pass-through stages are cleared, so ``pbo_data`` reads zero from the second ``pb_clk`` edge after the reset is seen until new data has passed through
+     - Both pass-through stages are cleared, so ``pbo_data`` reads zero from the third ``pb_clk`` edge after the reset is seen until new data has passed through
 
 Pass-through bus
 ----------------

@@ -232,9 +232,10 @@ Clocks, resets and modes
      - 0.909 ns
      - Pass-through bus only, asynchronous to both other clocks
 
-Each clock has its own active-low reset, which is asserted and released through two plain scan flops and then used as a synchronous reset.
+Each clock has its own active-low reset, which is asserted and released through a synchronizer of two plain scan flops and one more flop behind it, and then used as a synchronous reset.
 ASAP7 has no scan flop with an asynchronous reset, and an asynchronous assertion would let a port accept a word in the cycle its logic is cleared.
-The first stage takes the domain's ready and valid outputs low and the second resets the logic, so no port accepts a transfer while the logic behind it is in reset.
+The synchronizer's output takes the domain's ready and valid outputs low and the flop behind it resets the logic, so no port accepts a transfer while the logic behind it is in reset.
+The ports are gated from the second flop, not the first, because the first may be metastable and must feed nothing but the second (the sign-off crossing check failed the first design, which gated the ports from the first flop).
 The partitions take ``core_clk`` and the synchronized core reset only.
 
 Some resets have more than one synchronizer, because one register could not reach all of its loads in time.

@@ -90,7 +90,8 @@ module pme_tb;
     bus.vd_ready <= bus.vd_ready_next;
     bus.core_sync2_before <= bus.core_sync2;
     bus.core_sync2 <= bus.core_sync1;
-    bus.core_sync1 <= bus.core_rst_n;
+    bus.core_sync1 <= bus.core_sync0;
+    bus.core_sync0 <= bus.core_rst_n;
     bus.core_cycle <= bus.core_cycle + 1;
   end
 
@@ -107,7 +108,8 @@ module pme_tb;
     bus.axi_araddr <= bus.axi_araddr_next;
     bus.axi_rready <= bus.axi_rready_next;
     bus.axi_sync2 <= bus.axi_sync1;
-    bus.axi_sync1 <= bus.axi_rst_n;
+    bus.axi_sync1 <= bus.axi_sync0;
+    bus.axi_sync0 <= bus.axi_rst_n;
     bus.axi_cycle <= bus.axi_cycle + 1;
   end
 
@@ -116,7 +118,8 @@ module pme_tb;
       bench.pb_edge();
     bus.pbi_data <= bus.pbi_data_next;
     bus.pb_sync2 <= bus.pb_sync1;
-    bus.pb_sync1 <= bus.pb_rst_n;
+    bus.pb_sync1 <= bus.pb_sync0;
+    bus.pb_sync0 <= bus.pb_rst_n;
     bus.pb_cycle <= bus.pb_cycle + 1;
   end
 

@@ -64,15 +64,19 @@ interface pme_tb_if;
   logic pl_valid_next = 1'b0;
   logic vd_ready_next = 1'b0;
 
-  // Edge counts and reset synchronizers as the bench sees them
+  // Edge counts and reset synchronizers as the bench sees them; sync1 and
+  // sync2 are the synchronized stage and the logic's reset
   longint core_cycle = 0;
+  logic   core_sync0 = 1'b0;
   logic   core_sync1 = 1'b0;
   logic   core_sync2 = 1'b0;
   logic   core_sync2_before = 1'b0;
   longint axi_cycle = 0;
+  logic   axi_sync0 = 1'b0;
   logic   axi_sync1 = 1'b0;
   logic   axi_sync2 = 1'b0;
   longint pb_cycle = 0;
+  logic   pb_sync0 = 1'b0;
   logic   pb_sync1 = 1'b0;
   logic   pb_sync2 = 1'b0;
 
