@@ -96,6 +96,7 @@ script_of = $(or $($(1)_SCRIPT),$(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(
 # Repair after the tree times both corners of hold in one session
 7_cts_CORNERS = SS FF
 8_grt_CORNERS = SS FF
+9_drt_CORNERS = SS FF
 final_CORNERS = SS FF
 7_cts_SETTINGS = $(ROUTE_SETTINGS)
 8_grt_SETTINGS = $(ROUTE_SETTINGS)
@@ -301,6 +302,36 @@ cell-targets-selftest:
 	  echo "cell_targets: the all-SLVT bank passed"; exit 1; \
 	else \
 	  echo "cell_targets: the all-SLVT bank failed: $$(grep -m1 '^FAIL' build/checks/all_slvt.log)"; \
+	fi
+
+# Flat timing across the levels, from the netlists and parasitics of their sign-off runs
+FLAT_DIR = build/flat_timing
+SIGNOFF_DIR = build/signoff
+FLAT_NETLISTS = $(foreach level,pme_bank pme_result pme_top,$(SIGNOFF_DIR)/$(level)/layout/final.v)
+FLAT_MACRO_LIBS = $(foreach macro,fakeram_256x128 fakeregfile_128x64,$(LIB_DIR)/$(macro).lib)
+
+.PHONY: flat-timing flat-timing-selftest
+flat-timing:
+	@for file in $(FLAT_NETLISTS); do test -f $$file || { echo "flat_timing: FAIL, no $$file: run the three sign-offs first"; exit 1; }; done
+	mkdir -p $(FLAT_DIR); status=0; \
+	for mode in func shift; do for corner in SS FF; do \
+	  MODE=$$mode CORNER=$$corner FLAT_OUT=$(FLAT_DIR) FLAT_SDC=constraints/pme_top.$$mode.sdc SPEF_DIR=$(SIGNOFF_DIR) \
+	  NETLISTS="$(FLAT_NETLISTS)" MACRO_LIBS_FLAT="$(FLAT_MACRO_LIBS)" \
+	  sta -no_init -no_splash -exit checks/flat_timing.tcl 2>&1 | tee $(FLAT_DIR)/$${mode}_$${corner}.log | grep "flat_timing" \
+	  || status=1; \
+	  grep -q "flat_timing: FAIL" $(FLAT_DIR)/$${mode}_$${corner}.log && status=1; \
+	done; done; exit $$status
+
+# The same with the core clock at half its period, which must fail
+flat-timing-selftest:
+	mkdir -p $(FLAT_DIR)
+	sed 's/create_clock -name core_clk -period 1000/create_clock -name core_clk -period 500/' constraints/pme_top.func.sdc > $(FLAT_DIR)/fast.sdc
+	if MODE=func CORNER=SS FLAT_OUT=$(FLAT_DIR) FLAT_SDC=$(FLAT_DIR)/fast.sdc SPEF_DIR=$(SIGNOFF_DIR) \
+	  NETLISTS="$(FLAT_NETLISTS)" MACRO_LIBS_FLAT="$(FLAT_MACRO_LIBS)" \
+	  sta -no_init -no_splash -exit checks/flat_timing.tcl > $(FLAT_DIR)/fast.log 2>&1; then \
+	  echo "flat_timing: the halved period passed"; exit 1; \
+	else \
+	  echo "flat_timing: the halved period failed: $$(grep -m1 'FAIL' $(FLAT_DIR)/fast.log)"; \
 	fi
 
 # Checks of every landing

@@ -13,12 +13,18 @@ set views $build/views
 set name $views/${level}_[string tolower $corner]
 file mkdir $views
 
-# Build a trial tree so that the views carry the clock insertion delay
-estimate_parasitics -placement
-clock_tree_synthesis
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# Time the routed tree on extracted wires, or build a trial tree on a placed
+# level, so that the views carry the clock insertion delay
+if {[info exists ::env(FROM)]} {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+  clock_tree_synthesis
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
 set latency [mean_clock_arrival core_clk]
 puts [format "abstract: %s clock insertion delay at %s %.1f ps" $level $corner $latency]
 set out [open $name.latency w]

@@ -6,6 +6,18 @@ proc check_constraints {} {
     check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
   }
   set lines [lsearch -all -inline -not [split $report "\n"] {}]
+
+  # Pass over inputs that drive nothing, such as ignored byte strobes: once
+  # their delay names a reference pin of the tree, they count as endpoints.
+  set block [ord::get_db_block]
+  set lines [lmap line $lines {
+    set bterm [$block findBTerm [string trim $line]]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && ![llength [[$bterm getNet] getITerms]]} continue
+    set line
+  }]
+  if {[llength $lines] == 1 && [regexp {unconstrained endpoints} [lindex $lines 0]]} {
+    set lines {}
+  }
   if {[llength $lines]} {
     puts [join [lrange $lines 0 49] "\n"]
     error "check_constraints: the constraints leave gaps"

@@ -5,7 +5,7 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
-read_def $build/6_detail_place.def
+read_def [expr {[info exists ::env(PICTURE_DEF)] ? $::env(PICTURE_DEF) : "$build/6_detail_place.def"}]
 
 # Draw cells, macros, pins and the grid without routing tracks
 gui::set_display_controls "Tracks/*" visible false

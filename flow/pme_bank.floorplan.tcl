@@ -7,7 +7,7 @@ set ram_height [expr {[$ram_master getHeight] / double($dbu)}]
 set halo   $::env(MACRO_HALO)
 set margin $macro_pitch
 set core_width [snap_up [expr {2 * $ram_width + $::env(LOGIC_COLUMN)}] [expr {4 * $site_width}]]
-set blocked [expr {2 * ($ram_width + $halo) * (2 * $ram_height + $halo)}]
+set blocked [expr {2 * ($ram_width + $halo) * (2 * $ram_height + $macro_pitch + $halo)}]
 set free [expr {$cell_area * 100.0 / $::env(CORE_UTILIZATION)}]
 set core_height [snap_up [expr {($free + $blocked) / $core_width}] $macro_pitch]
 set die_width  [expr {$core_width + 2 * $margin}]
@@ -28,10 +28,12 @@ set rams [lsort -dictionary $rams]
 if {[llength $rams] != 4} {
   error "floorplan: the bank needs 4 suffix SRAMs, found [llength $rams]"
 }
+# The pair in a column stands one macro pitch apart: abutted, the router's
+# wire to the lowest read pin of the upper SRAM broke M4 spacing to the lower one.
 set west_x $margin
 set east_x [expr {$margin + $core_width - $ram_width}]
 foreach name $rams slot {0 1 2 3} {
-  set y [expr {$margin + ($slot % 2) * $ram_height}]
+  set y [expr {$margin + ($slot % 2) * ($ram_height + $macro_pitch)}]
   if {$slot < 2} {
     place_macro -macro_name $name -location [list $west_x $y] -orientation MY -exact
   } else {
@@ -42,7 +44,7 @@ foreach name $rams slot {0 1 2 3} {
 
 # Cap the density of the prefix array north of the SRAMs
 # The cap starts on a row and stops short of the core edges, since no end cap may lie under it.
-set north_y [expr {$margin + [snap_up [expr {2 * $ram_height + $halo}] $row_height]}]
+set north_y [expr {$margin + [snap_up [expr {2 * $ram_height + $macro_pitch + $halo}] $row_height]}]
 set inset [expr {$margin + 4 * $site_width}]
 create_blockage -region [list $inset $north_y [expr {$die_width - $inset}] [expr {$margin + $core_height}]] \
   -max_density $::env(NORTH_DENSITY)

@@ -24,13 +24,13 @@ set counter_width  [expr {[$counter_master getWidth] / double($dbu)}]
 set counter_height [expr {[$counter_master getHeight] / double($dbu)}]
 set halo   $::env(MACRO_HALO)
 set margin $macro_pitch
-set blocked [expr {2 * ($table_width + $halo) * (2 * $table_height + $halo) +
-  4 * (2 * $counter_width + 2 * $halo) * ($counter_height + $halo)}]
+set blocked [expr {2 * ($table_width + $halo) * (2 * $table_height + $macro_pitch + $halo) +
+  4 * (2 * $counter_width + 2 * $halo) * ($counter_height + $macro_pitch + $halo)}]
 set free [expr {$cell_area * 100.0 / $::env(CORE_UTILIZATION)}]
-# Register files sit on the rule tables, since a thin gap between them only crowds the router; the north strip above them
-# is kept 10 um or more for the pins and the counter logic.
+# Register files sit one macro pitch above the rule tables, a gap that the halos keep free of cells; the north strip
+# above them is kept 10 um or more for the pins and the counter logic.
 # The macro stack sets the height, so the utilization sets the width, down to the narrowest logic column.
-set least_height [expr {2 * $table_height + 2 * $counter_height + 10}]
+set least_height [expr {2 * $table_height + 2 * $counter_height + 3 * $macro_pitch + 10}]
 set core_height [snap_up $least_height $macro_pitch]
 set least_width [expr {2 * $table_width + $::env(LOGIC_COLUMN)}]
 set core_width [snap_up [expr {max(($free + $blocked) / $core_height, $least_width)}] [expr {4 * $site_width}]]
@@ -42,10 +42,12 @@ initialize_floorplan -site asap7sc7p5t \
 source $::env(TRACKS_TCL)
 
 # Stack the rule tables in two columns at the south end, pin edges facing the logic column
+# Stacked macros stand one macro pitch apart: abutted in the bank, the router's
+# wire to the lowest pin of the upper one broke M4 spacing to the lower one.
 set west_x $margin
 set east_x [expr {$margin + $core_width - $table_width}]
 foreach name $tables slot {0 1 2 3} {
-  set y [expr {$margin + ($slot % 2) * $table_height}]
+  set y [expr {$margin + ($slot % 2) * ($table_height + $macro_pitch)}]
   if {$slot < 2} {
     place_macro -macro_name $name -location [list $west_x $y] -orientation MY -exact
   } else {
@@ -60,9 +62,9 @@ set channel [expr {floor(($core_width - 4 * $counter_width) / 2 / $site_width) *
 set row_x [list $margin [expr {$margin + $counter_width + $channel}] \
   [expr {$margin + 2 * $counter_width + $channel}] [expr {$margin + $core_width - $counter_width}]]
 set row_orientation {MY R0 MY R0}
-set base_y [expr {$margin + 2 * $table_height}]
+set base_y [expr {$margin + 2 * $table_height + 2 * $macro_pitch}]
 foreach name $counters slot {0 1 2 3 4 5 6 7} {
-  set y [expr {$base_y + ($slot / 4) * $counter_height}]
+  set y [expr {$base_y + ($slot / 4) * ($counter_height + $macro_pitch)}]
   place_macro -macro_name $name -location [list [lindex $row_x [expr {$slot % 4}]] $y] \
     -orientation [lindex $row_orientation [expr {$slot % 4}]] -exact
   [$block findInst $name] setPlacementStatus FIRM
@@ -73,7 +75,7 @@ foreach name $counters slot {0 1 2 3 4 5 6 7} {
 proc port_names {patterns} {
   lmap port [get_ports $patterns] { get_full_name $port }
 }
-set north_y [expr {$margin + 2 * $table_height + 2 * $counter_height + $halo}]
+set north_y [expr {$margin + 2 * $table_height + 2 * $counter_height + 3 * $macro_pitch + $halo}]
 set top_edge [expr {$margin + $core_height}]
 set_io_pin_constraint -region top:* -pin_names [port_names {rb_* pk_* core_clk core_rst_n rs_hold}]
 set_io_pin_constraint -region bottom:* -pin_names [port_names {vd_* scan_*}]

@@ -19,10 +19,20 @@ VIEW_LEFS = $(foreach part,$(PARTITIONS),build/$(part)/views/$(part).lef)
 VIEW_LIBS = $(foreach part,$(PARTITIONS),build/$(part)/views/$(part)_ss.lib)
 LEVEL_INPUTS = $(VIEW_LEFS) $(VIEW_LIBS)
 
+# The views come from the placed partitions (abstract) or, for routing and
+# sign-off, from the routed ones (views), under the same names.
+PARTITION_VIEWS ?= abstract
 $(LEVEL_INPUTS): partition-views
 .PHONY: partition-views
 partition-views:
-	$(foreach part,$(PARTITIONS),$(MAKE) MAKEOVERRIDES= LEVEL=$(part) BUILD=build/$(part) abstract;)
+	$(foreach part,$(PARTITIONS),$(MAKE) MAKEOVERRIDES= LEVEL=$(part) BUILD=build/$(part) $(PARTITION_VIEWS);)
+
+# The partitions' own GDS go into the top's
+BLOCK_GDS = $(foreach part,$(PARTITIONS),build/$(part)/final.gds)
+$(BLOCK_GDS): partition-gds
+.PHONY: partition-gds
+partition-gds:
+	$(foreach part,$(PARTITIONS),$(MAKE) MAKEOVERRIDES= LEVEL=$(part) BUILD=build/$(part) gds;)
 
 # Floorplan
 # Strips around the row and channels between partitions hold the top's own
@@ -57,7 +67,51 @@ SETUP_MARGIN = 20
 # Two chains on core_clk and one on each of the other clocks, as the scan ports are numbered
 SCAN_CHAINS = core_clk:20 core_clk:21 axi_clk:22 pb_clk:23
 
+# Clock tree
+# Clock gates as in the bank, though the level has none
+CTS_GATE_CELL = ICGx8DC_ASAP7_75t_R
+CTS_GATE_SPAN = 40
+# Strong LVT buffers keep the insertion delay short.
+CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+CTS_BUFFERS = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# Clock pins must stay under 100 ps at SS and 60 ps at typical. Routed leaves
+# came out 1.7 times the aim (110 ps at SS for 64), so the aim is 40 ps.
+CTS_SINK_SLEW = 50
+# The top holds no SRAM, so the macro settings are the bank's.
+CTS_MACRO_LEVELS = 0
+CTS_MACRO_BUFFER = BUFx8_ASAP7_75t_L
+# axi_clk is divided from core_clk outside the slice, and its tree follows
+# core_clk's, one buffer at a time, until it is less than the margin ahead.
+# Stopped within 15 ps, the routed chain came out 43 ps behind core_clk's
+# registers, 54 ps later than estimated, and core-to-AXI hold missed at FF.
+CTS_FOLLOW_CLOCKS = axi_clk:core_clk
+CTS_FOLLOW_WITHIN = 60
+CTS_FOLLOW_BUFFER = BUFx4_ASAP7_75t_L
+# Buffer that a port gets again where placement repair took its own
+PORT_BUFFER = BUFx4_ASAP7_75t_R
+# Port registers must sit within 30 ps of the mean arrival at sign-off.
+CTS_MAX_SKEW = 30
+# Hold margin at SS and FF; the boundary pins get B0's 10 ps on top of it
+HOLD_MARGIN = 5
+# The slice's own inputs take the plain margin, and only the partitions' pins
+# get B0's 10 ps; with it the 528 bus inputs took 1,300 hold buffers.
+HOLD_AT_INPUTS = 0
+
+# Routing
+# Rounds of setup repair on the extracted route, for the AXI crossing's padding
+ROUTED_REPAIR_ROUNDS = 3
+# The platform's own cut of a quarter of the tracks for global routing
+ROUTE_ADJUSTMENT = 0.25
+# Fill every row in each Vt, since the deck fails on a gap; decaps after routing can break spacing to wires
+FILL_CELLS = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
 LAYOUT_SETTINGS = NORTH_STRIP=$(NORTH_STRIP) SOUTH_STRIP=$(SOUTH_STRIP) SIDE_STRIP=$(SIDE_STRIP) \
   CHANNEL=$(CHANNEL) MACRO_HALO=$(MACRO_HALO) STRAP_WIDTH=$(STRAP_WIDTH) STRAP_PITCH=$(STRAP_PITCH) \
   MIN_LAYER=$(MIN_LAYER) MAX_LAYER=$(MAX_LAYER) PLACE_DENSITY=$(PLACE_DENSITY) \
   SLEW_MARGIN=$(SLEW_MARGIN) SETUP_MARGIN=$(SETUP_MARGIN) SCAN_CHAINS="$(SCAN_CHAINS)"
+
+ROUTE_SETTINGS = CTS_GATE_CELL=$(CTS_GATE_CELL) CTS_GATE_SPAN=$(CTS_GATE_SPAN) CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS="$(CTS_BUFFERS)" \
+  CTS_SINK_SLEW=$(CTS_SINK_SLEW) CTS_MACRO_LEVELS=$(CTS_MACRO_LEVELS) CTS_MACRO_BUFFER=$(CTS_MACRO_BUFFER) \
+  CTS_FOLLOW_CLOCKS="$(CTS_FOLLOW_CLOCKS)" CTS_FOLLOW_WITHIN=$(CTS_FOLLOW_WITHIN) CTS_FOLLOW_BUFFER=$(CTS_FOLLOW_BUFFER) \
+  CTS_MAX_SKEW=$(CTS_MAX_SKEW) HOLD_MARGIN=$(HOLD_MARGIN) HOLD_AT_INPUTS=$(HOLD_AT_INPUTS) PORT_BUFFER=$(PORT_BUFFER) \
+  ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ROUTED_REPAIR_ROUNDS=$(ROUTED_REPAIR_ROUNDS) FILL_CELLS="$(FILL_CELLS)"

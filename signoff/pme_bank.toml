@@ -19,6 +19,11 @@ sdc = ["constraints/pme_bank.shift.sdc"]
 name = "fakeram_256x128"
 model = ["macros/fakeram_256x128.v"]
 
+# The slice's bench, which tests the bank where it stands, also builds the result partition's register files
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -52,6 +52,11 @@ what = "unread_input"
 names = ["axi_wstrb", "scan_mode"]
 reason = "byte strobes are ignored by the specification, and scan_mode has no function with muxed scan flops and no asynchronous resets"
 
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp"]
+reason = "every AXI4-Lite response is OKAY (Chinhoyi-PME ports and registers, AXI4-Lite port)"
+
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
