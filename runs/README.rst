@@ -2,13 +2,13 @@ Run records
 ===========
 
 Each row is one run that decided something, with its record.
-Timing is at SS (0.63 V, 100 C) with scan flops, clock gates, 5% OCV, 10% on the SRAMs and the specification's uncertainty, on ideal clocks and placement parasitics.
-Hold is the worst hold slack on ideal clocks.
-No level has been routed yet, so overflow and DRC counts are not measured.
+Timing is at SS (0.63 V, 100 C) with scan flops, clock gates, 5% OCV, 10% on the SRAMs and the specification's uncertainty.
+Runs 01 to 06 stop at placement: their timing is on ideal clocks and placement parasitics, hold is the worst hold slack at SS, and overflow and DRC are not measured.
+Run 07 gives sign-off's figures on the routed layouts: propagated clocks, extracted parasitics, setup at SS and hold at the worst of SS, TT and FF, and the router's markers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 12 16 10 10 10 12 20
+   :widths: 6 9 14 9 9 8 10 9 10 16
 
    * - Run
      - Level
@@ -16,6 +16,8 @@ No level has been routed yet, so overflow and DRC counts are not measured.
      - WNS (ps)
      - TNS (ps)
      - Hold (ps)
+     - Overflow (tracks)
+     - DRC markers
      - Cell area (um2)
      - Record
    * - 01
@@ -24,6 +26,8 @@ No level has been routed yet, so overflow and DRC counts are not measured.
      - 
      - 
      - 
+     - not routed
+     - not routed
      - 
      - `01 Synthesis and sizing`_
    * - 02
@@ -32,6 +36,8 @@ No level has been routed yet, so overflow and DRC counts are not measured.
      - -8.5
      - -160.4
      - +30.3
+     - not routed
+     - not routed
      - 
      - `02 First placement of every level`_
    * - 02
@@ -40,6 +46,8 @@ No level has been routed yet, so overflow and DRC counts are not measured.
      - +74.0
      - 0
      - +27.2
+     - not routed
+     - not routed
      - 
      - `02 First placement of every level`_
    * - 02
@@ -48,6 +56,8 @@ No level has been routed yet, so overflow and DRC counts are not measured.
      - -540.7 (pb_clk)
      - -85,335
      - +28.1
+     - not routed
+     - not routed
      - 
      - `02 First placement of every level`_
    * - 03
@@ -56,6 +66,8 @@ No level has been routed yet, so overflow and DRC counts are not measured.
      - 
      - 
      - 
+     - not routed
+     - not routed
      - 
      - `03 Bench on the RTL as the mutation run reads it`_
    * - 04
@@ -64,6 +76,8 @@ No level has been routed yet, so overflow and DRC counts are not measured.
      - -428.9 to -0.4
      - -20,375 to -0.4
      - +33.6
+     - not routed
+     - not routed
      - 2,864.4
      - `04 Pass-through bus and verdict port at the top`_
    * - 05
@@ -72,6 +86,8 @@ No level has been routed yet, so overflow and DRC counts are not measured.
      - 0 (+52.2)
      - 0
      - +30.4
+     - not routed
+     - not routed
      - 4,867.8
      - `05 Placement at commit 1359adf`_
    * - 05
@@ -80,6 +96,8 @@ No level has been routed yet, so overflow and DRC counts are not measured.
      - 0 (+76.5)
      - 0
      - +29.7
+     - not routed
+     - not routed
      - 3,097.7
      - `05 Placement at commit 1359adf`_
    * - 05
@@ -88,17 +106,50 @@ No level has been routed yet, so overflow and DRC counts are not measured.
      - -0.4 (pb_clk)
      - -0.4
      - +33.6
+     - not routed
+     - not routed
      - 2,864.4
      - `05 Placement at commit 1359adf`_
-
    * - 06
      - result
      - detailed placement
      - 0 (+77.7)
      - 0
      - +24.7
+     - not routed
+     - not routed
      - 
      - `06 Result partition outline at 54%`_
+   * - 07
+     - bank
+     - routed, signed off
+     - +62.0
+     - 0
+     - +3.4
+     - 15
+     - 0
+     - 5,023.1
+     - `07 Routing and the first whole sign-off of every level`_
+   * - 07
+     - result
+     - routed, signed off
+     - +35.9
+     - 0
+     - +13.8
+     - 674
+     - 0
+     - 3,163.0
+     - `07 Routing and the first whole sign-off of every level`_
+   * - 07
+     - top
+     - routed, signed off
+     - +27.6
+     - 0
+     - +4.9
+     - 12
+     - 0
+     - 2,355.7
+     - `07 Routing and the first whole sign-off of every level`_
 
 .. _01 Synthesis and sizing: 01_synthesis_sizing.rst
 .. _02 First placement of every level: 02_first_placement.rst
@@ -106,3 +157,4 @@ No level has been routed yet, so overflow and DRC counts are not measured.
 .. _04 Pass-through bus and verdict port at the top: 04_top_pass_through.rst
 .. _05 Placement at commit 1359adf: 05_placement.rst
 .. _06 Result partition outline at 54%: 06_result_outline.rst
+.. _07 Routing and the first whole sign-off of every level: 07_route_signoff.rst
