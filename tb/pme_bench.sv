@@ -1155,14 +1155,17 @@ package pme_bench_pkg;
       snapshot_checks.delete();
     endfunction
 
-    // Freeze and read the snapshot
-    task automatic take_snapshot();
-      pme_snapshot_check check;
-      logic [31:0] data;
+    // Freeze the snapshot, to be read later
+    task automatic freeze_snapshot(output pme_snapshot_check check);
       check = new;
       check.seq_low = last_verdict_seq;
       write_register(RESULT_BASE | RESULT_SNAPSHOT, rng.next());
       check.seq_high = last_finished_seq;
+    endtask
+
+    // Read the frozen copy and keep it for judging
+    task automatic read_snapshot(pme_snapshot_check check);
+      logic [31:0] data;
       read_register(RESULT_BASE | RESULT_SNAPSHOT, data);
       check.head = data;
       for (int e = 0; e < LIST_DEPTH; e++) begin
@@ -1172,6 +1175,12 @@ package pme_bench_pkg;
         check.bank[e] = data;
       end
       snapshot_checks.push_back(check);
+    endtask
+
+    task automatic take_snapshot();
+      pme_snapshot_check check;
+      freeze_snapshot(check);
+      read_snapshot(check);
     endtask
 
     // Read back table entries through the capture registers
@@ -1518,12 +1527,25 @@ package pme_bench_pkg;
       for (int h = 0; h < 8; h++)
         plan.write_suffix(3, h, suffix_entry(1'b1, 0, 8'h04, tail));
 
+      // Bank 3 klmn and bank 1 mnop, two bytes apart, with bank 1 passing from offset 4 to 15
+      plan.prefix_value[3][5] = "klmn";
+      plan.prefix_mask[3][5] = 32'hFFFFFFFF;
+      plan.prefix_value[1][5] = "mnop";
+      plan.prefix_mask[1][5] = 32'hFFFFFFFF;
+      tail.delete();
+      for (int h = 0; h < 8; h++) begin
+        plan.write_suffix(3, 40 + h, suffix_entry(1'b1, 0, 8'h14, tail));
+        plan.write_suffix(1, 40 + h, suffix_entry(1'b1, 0, 8'h12, tail));
+      end
+
       plan.write_rule(0, 8'h01, rule_entry(1'b1, 1, 16'h0101, 0, 0, 0, 16'hFFFF));
       plan.write_rule(0, 8'h07, rule_entry(1'b1, 7, 16'h0707, 0, 0, 0, 16'hFFFF));
       plan.write_rule(0, 8'h09, rule_entry(1'b1, 9, 16'h0909, 0, 0, 0, 16'hFFFF));
       plan.write_rule(1, 8'h02, rule_entry(1'b1, 2, 16'h0202, 0, 0, 0, 16'hFFFF));
       plan.write_rule(2, 8'h03, rule_entry(1'b1, 3, 16'h0303, 0, 0, 0, 16'hFFFF));
       plan.write_rule(3, 8'h04, rule_entry(1'b1, 4, 16'h0404, 12'h5A0, 12'hFF0, 8, 20));
+      plan.write_rule(3, 8'h14, rule_entry(1'b1, 6, 16'h3414, 0, 0, 0, 16'hFFFF));
+      plan.write_rule(1, 8'h12, rule_entry(1'b1, 5, 16'h1212, 0, 0, 4, 15));
 
       // Valid entries that no live prefix reaches: those of prefix 63, and of prefix 0 where it is off
       tail.delete();
@@ -1598,6 +1620,16 @@ package pme_bench_pkg;
       pending.push_back(packet_of("xxxxxxxxxxEFGHxxxxxxxx", 12'h4A7));
       pending.push_back(packet_of("EFGHxxxxxxxxxxxxxxxxEFGH", 12'h5A0));
       pending.push_back(packet_of("xxxxxxxxxxxxxxxxxEFGH", 12'h5AF));
+
+      // Bank 3 ahead of bank 1 in one word, and bank 1 on both sides of its offset limits
+      pending.push_back(packet_of("xxklmnopxx", 12'h040));
+      pending.push_back(packet_of("xxxxxxxxxxklmnop", 12'h041));
+      pending.push_back(packet_of("ABCDxxklmnopxxxx", 12'h042));
+      pending.push_back(packet_of("xxxxxxxxxmnopxxx", 12'h043));
+      pending.push_back(packet_of("xxxxxxxxmnopxxxx", 12'h044));
+      pending.push_back(packet_of("xxxxxxxxxxxxxmnop", 12'h045));
+      pending.push_back(packet_of("mnopxxxxxxklmnop", 12'h046));
+      pending.push_back(packet_of("xxxxxxxxxxxxxxklmnop", 12'h047));
 
       // One-byte packets, with stale bytes that would complete a prefix
       for (int i = 0; i < 12; i++) begin
@@ -1777,6 +1809,59 @@ package pme_bench_pkg;
         settle_snapshot_checks();
       end
       $display("[%0.1f ns] long hit lists checked, %0d hits, %0d passed", $realtime, hits_total, passed_total);
+      check_frozen_lists();
+    endtask
+
+    // Tokens hit by every bank behind a few filler bytes, then a long run of filler
+    function automatic pme_packet long_list_packet(int tokens, int lead, int filler_bytes);
+      pme_packet packet;
+      packet = list_packet(tokens, 100, 0);
+      repeat (lead)
+        packet.data.push_front(8'h2E);
+      repeat (filler_bytes)
+        packet.data.push_back(8'h2E);
+      return packet;
+    endfunction
+
+    // Freeze a full list while the next packet fills the other list past entry 13, and read the copy back only
+    // after later verdicts. Rounds of two and three packets put the frozen list in each of the two lists.
+    task automatic check_frozen_lists();
+      for (int round = 0; round < 2; round++) begin
+        pme_packet follower;
+        pme_snapshot_check check;
+        int waited;
+        int seq;
+
+        for (int i = 0; i <= round; i++)
+          pending.push_back(list_packet(5 + i, 100, 0));
+        follower = long_list_packet(6, 2 + round, 1200);
+        pending.push_back(follower);
+
+        // Freeze while the follower is well into its filler
+        waited = 0;
+        while (!(packet_open && current_packet == follower && word_index > 0) && waited < 4000) begin
+          @(posedge vif.core_clk);
+          waited++;
+        end
+        if (waited >= 4000)
+          fail("bench error: the long list packet did not start");
+        wait_core(48);
+        freeze_snapshot(check);
+        if (!packet_open || current_packet != follower)
+          fail("bench error: the snapshot was not frozen inside the long list packet");
+        seq = check.seq_high;
+
+        // Later verdicts with other lists
+        pending.push_back(list_packet(7, 60, 30));
+        pending.push_back(list_packet(10, 100, 0));
+        drain(8000);
+        read_snapshot(check);
+        if (int'(check.head[31:16]) != seq)
+          fail($sformatf("snapshot frozen after seq %0d reads seq %0d", seq, check.head[31:16]));
+        $display("[%0.1f ns] list of seq %0d frozen during seq %0d and read after seq %0d", $realtime, seq,
+                 follower.seq, last_verdict_seq);
+        settle_snapshot_checks();
+      end
     endtask
 
     // A hit on every word in every bank, while AXI-Lite works on the same tables
@@ -1963,6 +2048,63 @@ package pme_bench_pkg;
       check_counters();
       check_totals();
       check_masks_cleared();
+      check_short_resets();
+    endtask
+
+    // Reset the core for one or two cycles while bank 2 hits every word, and check that no event of the dropped
+    // packets reaches STATUS or a later verdict. The last rounds also have a RULE_READ of bank 2 in flight.
+    task automatic check_short_resets();
+      pme_tables plan;
+      logic [7:0] tail[$];
+      logic [127:0] rule;
+      bit lost;
+      int handshakes_seen;
+
+      plan = tables.copy();
+      for (int b = 0; b < NUM_BANKS; b++)
+        for (int p = 0; p < tables.num_prefixes; p++)
+          plan.prefix_mask[b][p] = '0;
+      program_tables(plan);
+      plan.prefix_value[2][33] = 32'h0;
+      plan.prefix_mask[2][33] = 32'hFFFFFFFF;
+      for (int h = 0; h < 8; h++)
+        plan.write_suffix(2, 264 + h, suffix_entry(1'b1, 0, 8'h33, tail));
+      rule = rule_entry(1'b1, 9, 16'h3333, 0, 0, 0, 16'hFFFF);
+      plan.write_rule(2, 8'h33, rule);
+
+      for (int round = 0; round < 8; round++) begin
+        program_tables(plan);
+        for (int k = 0; k < 40; k++) begin
+          pme_packet packet;
+          packet = new;
+          repeat (32)
+            packet.data.push_back(8'h00);
+          packet.pkt_class = 12'(k);
+          pending.push_back(packet);
+        end
+        wait_core(rng.range(60, 120));
+        if (round < 6) begin
+          pulse_core_reset(1 + round % 2);
+        end else begin
+          handshakes_seen = aw_handshakes;
+          fork
+            axi_write(RESULT_BASE | RESULT_RULE_READ, {22'h0, 2'd2, 8'h33}, lost);
+            begin
+              while (aw_handshakes == handshakes_seen)
+                @(posedge vif.axi_clk);
+              pulse_core_reset(1 + round % 2);
+            end
+          join
+          if (lost)
+            fail("RULE_READ accepted before a short core reset got no response");
+          for (int i = 0; i < 4; i++)
+            expect_register(RESULT_BASE | 20'(RESULT_RULE_DATA + 4 * i), rule[32 * i +: 32],
+                            "RULE_DATA after a RULE_READ across a short core reset");
+        end
+        drain(20000);
+        check_totals();
+        $display("[%0.1f ns] core reset of %0d cycles under bank 2 hits done", $realtime, 1 + round % 2);
+      end
     endtask
 
     // Bank b, prefix p: '<', 0x40 + p, 0x30 + b, '>'
