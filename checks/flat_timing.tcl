@@ -33,8 +33,8 @@ set_propagated_clock [all_clocks]
 set report $out/$::env(MODE)_$corner.rpt
 report_checks -path_delay max -group_path_count 10 -digits 1 > $report
 report_checks -path_delay min -group_path_count 10 -digits 1 >> $report
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
+set setup [worst_slack -max]
+set hold [worst_slack -min]
 puts [format "flat_timing: %s %s setup %.1f ps, hold %.1f ps" $::env(MODE) $corner $setup $hold]
 
 # Fail on a miss that this corner judges
