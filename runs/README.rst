@@ -151,6 +151,17 @@ Run 07 gives sign-off's figures on the routed layouts: propagated clocks, extrac
      - 2,355.7
      - `07 Routing and the first whole sign-off of every level`_
 
+   * - 08
+     - top
+     - routed, signed off
+     - +80.1
+     - 0
+     - +6.1
+     - 12
+     - 0
+     - 2,301.8
+     - `08 Top sign-off on the current RTL and flat timing`_
+
 .. _01 Synthesis and sizing: 01_synthesis_sizing.rst
 .. _02 First placement of every level: 02_first_placement.rst
 .. _03 Bench on the RTL as the mutation run reads it: 03_mutation_read.rst
@@ -158,3 +169,4 @@ Run 07 gives sign-off's figures on the routed layouts: propagated clocks, extrac
 .. _05 Placement at commit 1359adf: 05_placement.rst
 .. _06 Result partition outline at 54%: 06_result_outline.rst
 .. _07 Routing and the first whole sign-off of every level: 07_route_signoff.rst
+.. _08 Top sign-off on the current RTL and flat timing: 08_top_rerun_flat.rst
