@@ -330,8 +330,10 @@ flat-timing-selftest:
 	  NETLISTS="$(FLAT_NETLISTS)" MACRO_LIBS_FLAT="$(FLAT_MACRO_LIBS)" \
 	  sta -no_init -no_splash -exit checks/flat_timing.tcl > $(FLAT_DIR)/fast.log 2>&1; then \
 	  echo "flat_timing: the halved period passed"; exit 1; \
+	elif grep -q "setup misses" $(FLAT_DIR)/fast.log; then \
+	  echo "flat_timing: the halved period failed: $$(grep -m1 'flat_timing: func' $(FLAT_DIR)/fast.log)"; \
 	else \
-	  echo "flat_timing: the halved period failed: $$(grep -m1 'FAIL' $(FLAT_DIR)/fast.log)"; \
+	  echo "flat_timing: the damaged run did not get as far as timing"; tail -3 $(FLAT_DIR)/fast.log; exit 1; \
 	fi
 
 # Checks of every landing

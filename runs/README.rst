@@ -157,7 +157,7 @@ Run 07 gives sign-off's figures on the routed layouts: propagated clocks, extrac
      - +80.1
      - 0
      - +6.1
-     - 12
+     - not read
      - 0
      - 2,301.8
      - `08 Top sign-off on the current RTL and flat timing`_
