@@ -11,44 +11,45 @@ The specification is in [doc/plan.rst](doc/plan.rst) (floorplan, clocking, budge
 ## Status
 
 The design is **not signed off**.
-Every level is routed and has a GDS; the bank and the result partition pass every sign-off check but the record of their figures, and the top's first whole run failed six checks, two of them since mended (run 07).
-The figures below come from commit fab4d9e (layout) with the RTL of commit 1359adf; the top's were taken before commit 2e097e5 changed its reset synchronizers.
+Every level is routed and has a GDS.
+The bank and the result partition pass every sign-off check but the record of their figures (run 07), and the top passes 26 checks and fails ir, drc and levels, which stand in `signoff/pending` (run 08).
+The layout figures come from commit fab4d9e, the top's from its rebuild at commit 2e097e5, the last RTL change.
 The RTL is not frozen.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, 16 to 375-word packets | at least 781.25 Mwords/s | 1000.0 Mwords/s | bench `test=workload`, every sign-off run |
 | Verdict latency | at most 20 cycles | 17 cycles | bench `test=workload`, every sign-off run |
-| Setup at SS, 1.0 GHz, routed | met | bank +62.0 ps, result +35.9 ps, top +27.6 ps | [runs/07](runs/07_route_signoff.rst) |
-| Hold at SS, TT and FF, A0's 5 ps | met | bank +3.4 ps, result +13.8 ps, top +4.9 ps (worst corner) | [runs/07](runs/07_route_signoff.rst) |
+| Setup at SS, 1.0 GHz, routed | met | bank +62.0 ps, result +35.9 ps, top +80.1 ps; flat +46.8 ps | [runs/07](runs/07_route_signoff.rst), [runs/08](runs/08_top_rerun_flat.rst) |
+| Hold at SS, TT and FF, A0's 5 ps | met | bank +3.4 ps, result +13.8 ps, top +6.1 ps; flat +6.1 ps at FF | [runs/07](runs/07_route_signoff.rst), [runs/08](runs/08_top_rerun_flat.rst) |
 | Hold with B0's 10 ps at macro and partition inputs | repaired in A0 | repaired with a 10 ps margin there; B0 not run | [runs/07](runs/07_route_signoff.rst) |
-| Max transition 180 ps (A0), clock 100 ps, clock pins 60 ps at TT | met | met at the partitions; top passed after the port-buffer fix | [runs/07](runs/07_route_signoff.rst) |
+| Max transition 180 ps (A0), clock 100 ps, clock pins 60 ps at TT | met | met at every level | [runs/07](runs/07_route_signoff.rst), [runs/08](runs/08_top_rerun_flat.rst) |
 | SLVT share | at most 32% of cells | bank 7.5%, result 1.9%, top 0% | [runs/07](runs/07_route_signoff.rst) |
-| Hold buffers | under 10% of cell area (8% top) | bank 1.4%, result 2.8%, top 3.2% | [runs/07](runs/07_route_signoff.rst) |
-| Static IR drop | 0.8% partition, 1.2% top | bank 0.32%, result 0.47%, top 0.77% | [runs/07](runs/07_route_signoff.rst) |
+| Hold buffers | under 10% of cell area (8% top) | bank 1.4%, result 2.8%, top 3.0% | [runs/07](runs/07_route_signoff.rst), [runs/08](runs/08_top_rerun_flat.rst) |
+| Static IR drop | 0.8% partition, 1.2% top | bank 0.32%, result 0.47%; top 10.6% (open) | [runs/07](runs/07_route_signoff.rst), [runs/08](runs/08_top_rerun_flat.rst) |
 | Utilization at the floorplan | bank 50%, result 54% | bank 49.6%, result 45.8% (open) | [runs/06](runs/06_result_outline.rst) |
-| Cells, synthesized | bank 28,000, result 18,000, top 8,000 (ceilings twice that) | bank 25,834, result 15,175, top 3,996 | [runs/07](runs/07_route_signoff.rst) |
+| Cells, synthesized | bank 28,000, result 18,000, top 8,000 (ceilings twice that) | bank 25,834, result 15,175, top 4,000 | [runs/07](runs/07_route_signoff.rst), [runs/08](runs/08_top_rerun_flat.rst) |
 | B0 ECO: 10 ps hold, 120 ps transition, 4% and 2% | met | not run yet | |
 
 ## What is closed and what is open
 
 Closed:
 
-- Specification, reference model, RTL of every unit at full size, and a self-checking testbench of eleven runs that passes on the RTL, on both netlists from random starts, and on the RTL as the mutation run reads it.
-- Mutation checks at every level pass their bars. At the slice level 30 of 30 and 19 of 20 in control logic are caught (commit bb6959d); the one survivor, `enc_lane == lane[0]` stuck at 1 in a bank's window, is believed to change no output, since a draining lane's candidates always lie deeper than those the filling lane writes, and a side-by-side simulation of 3 million cycles found no difference, but nothing proves it. The bank's own run left three survivors, now caught by a full read-back of the prefix registers (commit dffebdd).
+- Specification, reference model, RTL of every unit at full size, and a self-checking testbench of eleven runs that passes on the RTL, on both netlists of every level from random starts, and on the RTL as the mutation run reads it.
+- Mutation checks at every level pass their bars. At the slice level 30 of 30 and 19 of 20 in control logic are caught (commit bb6959d); the one survivor, `enc_lane == lane[0]` stuck at 1 in a bank's window, is believed to change no output, since a draining lane's candidates always lie deeper than those the filling lane writes, and a side-by-side simulation of 3 million cycles found no difference, but nothing proves it. The survivors of the bank's and the result partition's own runs (three and five) now fail tests on hand-made copies of the RTL (commits dffebdd and 2426c18); those runs have not been repeated.
 - Line coverage 99.7% and branch coverage 99.65%, in CI. The one branch not reached is the tag-mismatch flag in `pme_result_regs`, which the ports cannot provoke in a correct design.
 - Constraints for both modes at every level, and the layout flow from synthesis to GDS and routed views at every level, from committed files.
-- Equivalence, RTL match, crossings, structure, routing, LVS and DRC at both partitions; equivalence of the bank's netlist after global placement in CI.
-- The early sign-off of every level, the floorplan and scan target check, the SLVT and hold buffer check, a four-state simulation of the control outputs after reset, and a scan shift simulation through all 24 chains of the placed slice, each seen to fail on a damaged input in CI.
+- Equivalence, RTL match, crossings, structure, timing, electrical, clocks, routing, LVS, DRC, power and IR at both partitions, and all but ir, drc and levels at the top.
+- Flat timing across the levels (`make flat-timing`), the early sign-off of every level, the floorplan and scan target check, the SLVT and hold buffer check, a four-state simulation of the control outputs after reset, and a scan shift simulation through all 24 chains of the placed slice. Each of the project's own checks in CI is seen to fail on a damaged input there.
 
 Open:
 
-- The top's whole sign-off on the current RTL: its first run failed crossings (mended in commit 2e097e5), structure (the constant AXI responses, now allowed with their reason), electrical (port buffers, mended in the flow), drc (3,695 markers of rule M4.W.3 inside the partition outlines, cause not found), and levels (the partitions' runs are not PASS).
-- The record check at every level: `runs/signoff.csv` has no rows yet.
-- Global routing leaves overflow that the flow does not stop on (674 tracks in the result partition).
+- The top's static IR drop, 10.6% on VDD at the result partition against 1.2%, once the partitions' 157.5 mW are counted: the top's grid is fed only at its 19 M7 pin shapes per rail, and the planned feed points from the chip's M8 straps and a denser grid are not in yet.
+- The top's DRC: 3,685 markers of rule M4.W.3 at the partitions' pin edges, in the top's cell; cause not found.
+- The record check of the partitions and the levels check of the top: the partitions' runs with `--record` have to pass before the top is run again.
+- Global routing leaves overflow that the flow does not stop on (674 tracks in the result partition); detailed routing ends with no marker.
 - The result partition starts at 45.8% utilization, not 54%: its macro stack sets the height, and at 54% its trial global route failed (run 06).
-- The result partition's last mutation run left five survivors (hit ranking, an offset bound bit, a rule-enable reset, the hit lists' alternation and the snapshot freeze), which are getting better tests.
-- Flat timing across the levels (`make flat-timing`) has not run on a routed top of the current RTL. The B0 ECO has not started.
+- The B0 ECO has not started, and the RTL is not frozen.
 - The three random bench runs do not repeat exactly: with the same seed, Verilator sometimes orders the bench's edge tasks differently, and the shared random generator is then drawn in another order. Every outcome seen passed, but a failure found there may not come back on a second run.
 
 ## How to build and test
