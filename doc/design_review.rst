@@ -29,7 +29,7 @@ Runs of the testbench are named by their arguments (``test=boundary``).
      - After power-up a random prefix matches, reads a random suffix entry and rule, and increments a random counter. A prefix word's gate enable is low during reset, so its synchronous reset never arrives.
      - serious
      - An all-zero mask turns a prefix off, and masks reset to zero through the gate enable. Suffix and rule entries carry a valid bit, and the specification states the order in which software programs the tables.
-     - Every testbench run starts with traffic before any table is written and checks that its verdicts have no hits, on the RTL. The gate-level simulation from random states and the four-state simulation (no control output unknown after reset) are not run yet
+     - Every testbench run starts with traffic before any table is written and checks that its verdicts have no hits. Sign-off runs every bench run on the synthesized and the routed netlist of each level from three random starts and from all ones (runs 07 and 08), and the four-state simulation (``make four-state``) shows no control output unknown after reset
    * - R4. AXI-Lite counter accesses collide with increments.
      - An increment reads counter X at edge t and writes it at t+1, and an AXI-Lite clear writes X at t+1 on the same write port, so one write is lost. A read of the low word 0xFFFFFFFF, then an increment, then a read of the high word is wrong by 2\ :sup:`32`.
      - serious
@@ -59,12 +59,12 @@ Runs of the testbench are named by their arguments (``test=boundary``).
      - A bank's own tree is about 110 to 145 ps at FF. A top register clocked at the partition pin misses hold by about 55 ps on each of about 430 boundary bits, which would take about 1,700 hold buffers, more than the top's 8% share.
      - serious
      - Each partition's insertion delay is a design figure recorded with its timing views, and the top's tree clocks its boundary registers at the partitions' register arrival.
-     - Flat timing at FF (not run yet), with boundary hold slack and the top's share of hold buffers
+     - Flat timing of the routed slice at FF (run 08): worst hold +6.1 ps, on an AXI-Lite input of the top. The top's hold buffers are 3.0% of its cell area
    * - R10. ``ICGx1`` cannot drive a 32-flop prefix word.
      - About 17 fF of load gives about 245 ps of clock transition at SS, against 100 ps for clock nets and 60 ps at typical in sign-off.
      - minor
      - Each prefix word uses ``ICGx4``, or two gates.
-     - The clock tree of ``pme_bank`` (not run yet), with clock transition in the bank's sign-off timing report. The RTL uses ``ICGx4`` for every prefix word
+     - Sign-off of ``pme_bank`` (run 07). ``ICGx4`` still gave 67.4 ps of clock-pin slew at TT, because a word's flops spread over 60 um, so the layout uses ``ICGx8DC`` and splits a gated net longer than 40 um over two gates; the clock-pin slew is then 58.3 ps against 60
    * - R11. A bank's north end is denser than planned.
      - In the reviewed floorplan the prefix array needs about 2,500 um² of cells in a north end of about 4,600 um² (54% at 48 prefixes, 63% at 56), while the column between the SRAMs stays near 20%.
      - minor
