@@ -716,5 +716,6 @@ RTL status
 ----------
 
 The RTL is not frozen.
-Every unit is written at full size with ``NUM_PREFIXES`` at 56, and every level has been synthesized and placed through detailed placement, with scan stitched (run 05).
-Clock trees and routing are not done at any level, so hold at FF, extraction, IR drop and sign-off beyond the early checks are still to come.
+Every unit is written at full size with ``NUM_PREFIXES`` at 56, and every level has been routed and signed off once (runs 07 and 08).
+The last RTL change (commit 2e097e5) gates the ports from each reset synchronizer's second flop and resets the logic from a third, because the sign-off crossing check failed the first flop's fan-out.
+The RTL is to be frozen once the top's sign-off is clean, and every later change then needs a reason from a report, a review or a failing test.
