@@ -1,4 +1,18 @@
 name,figure,value
+pme_bank,bench_throughput_mwps,1000
+pme_bank,bench_verdict_latency_cycles,17
+pme_bank,cell_area_um2,5023.15
+pme_bank,core_area_um2,15424.5
+pme_bank,die_area_um2,16791.5
+pme_bank,excepted_endpoints,0
+pme_bank,exceptions,2
+pme_bank,hold_slack_ns,0.003412
+pme_bank,period_ns,1
+pme_bank,power_mw,18.6309
+pme_bank,setup_slack_ns,0.061966
+pme_bank,synth_cells,25834
+pme_bank,timed_endpoints,25046
+pme_bank,wire_length_um,281956
 pme_top,bench_throughput_mwps,1000
 pme_top,bench_verdict_latency_cycles,17
 pme_top,cell_area_um2,2301.8
