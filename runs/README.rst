@@ -162,6 +162,17 @@ Run 07 gives sign-off's figures on the routed layouts: propagated clocks, extrac
      - 2,301.8
      - `08 Top sign-off on the current RTL and flat timing`_
 
+   * - 09
+     - bank
+     - signed off
+     - +62.0
+     - 0
+     - +3.4
+     - 15
+     - 0
+     - 5,023.1
+     - `09 Bank partition signed off`_
+
 .. _01 Synthesis and sizing: 01_synthesis_sizing.rst
 .. _02 First placement of every level: 02_first_placement.rst
 .. _03 Bench on the RTL as the mutation run reads it: 03_mutation_read.rst
@@ -170,3 +181,4 @@ Run 07 gives sign-off's figures on the routed layouts: propagated clocks, extrac
 .. _06 Result partition outline at 54%: 06_result_outline.rst
 .. _07 Routing and the first whole sign-off of every level: 07_route_signoff.rst
 .. _08 Top sign-off on the current RTL and flat timing: 08_top_rerun_flat.rst
+.. _09 Bank partition signed off: 09_bank_signed_off.rst
