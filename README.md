@@ -12,7 +12,8 @@ The specification is in [doc/plan.rst](doc/plan.rst) (floorplan, clocking, budge
 
 The design is **not signed off**.
 Every level is routed and has a GDS.
-The bank and the result partition pass every sign-off check but the record of their figures (run 07), and the top passes 26 checks and fails ir, drc and levels, which stand in `signoff/pending` (run 08).
+The bank partition is signed off: SIGNOFF PASS with its figures recorded (run 09).
+The result partition passes every sign-off check but the record of its figures (run 07), and the top passes 26 checks and fails ir, drc and levels, which stand in `signoff/pending` (run 08).
 The layout figures come from commit fab4d9e, the top's from its rebuild at commit 2e097e5, the last RTL change.
 The RTL is not frozen.
 
@@ -46,7 +47,7 @@ Open:
 
 - The top's static IR drop, 10.6% on VDD at the result partition against 1.2%, once the partitions' 157.5 mW are counted: the top's grid is fed only at its 19 M7 pin shapes per rail, and the planned feed points from the chip's M8 straps and a denser grid are not in yet.
 - The top's DRC: 3,685 markers of rule M4.W.3 at the partitions' pin edges, in the top's cell; cause not found.
-- The record check of the partitions and the levels check of the top: the partitions' runs with `--record` have to pass before the top is run again.
+- The record check of the result partition and the levels check of the top: the result partition's run with `--record` has to pass before the top is run again.
 - Global routing leaves overflow that the flow does not stop on (674 tracks in the result partition); detailed routing ends with no marker.
 - The result partition starts at 45.8% utilization, not 54%: its macro stack sets the height, and at 54% its trial global route failed (run 06).
 - The B0 ECO has not started, and the RTL is not frozen.
