@@ -13,6 +13,20 @@ pme_bank,setup_slack_ns,0.061966
 pme_bank,synth_cells,25834
 pme_bank,timed_endpoints,25046
 pme_bank,wire_length_um,281956
+pme_result,bench_throughput_mwps,1000
+pme_result,bench_verdict_latency_cycles,17
+pme_result,cell_area_um2,3163.01
+pme_result,core_area_um2,15557.4
+pme_result,die_area_um2,16933.8
+pme_result,excepted_endpoints,0
+pme_result,exceptions,2
+pme_result,hold_slack_ns,0.013791
+pme_result,period_ns,1
+pme_result,power_mw,62.8873
+pme_result,setup_slack_ns,0.035921
+pme_result,synth_cells,15175
+pme_result,timed_endpoints,19426
+pme_result,wire_length_um,208211
 pme_top,bench_throughput_mwps,1000
 pme_top,bench_verdict_latency_cycles,17
 pme_top,cell_area_um2,2301.8
