@@ -336,6 +336,11 @@ flat-timing-selftest:
 	  echo "flat_timing: the damaged run did not get as far as timing"; tail -3 $(FLAT_DIR)/fast.log; exit 1; \
 	fi
 
+# Feed points of the top's supplies for the static IR check, from its routed grid
+.PHONY: feed-points
+feed-points:
+	python3 checks/feed_points.py build/pme_top/final.def signoff/pme_top.feed.toml
+
 # Checks of every landing
 .PHONY: ci
 ci:
@@ -357,7 +362,7 @@ signoff:
 	  $(MAKE) LEVEL=$$level route gds views && \
 	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; \
-	$(MAKE) LEVEL=pme_top PARTITION_VIEWS=views route gds && \
+	$(MAKE) LEVEL=pme_top PARTITION_VIEWS=views route gds feed-points && \
 	signoff run signoff/pme_top.toml --out $(SIGNOFF_OUT)/pme_top || status=1; \
 	exit $$status
 

@@ -1,5 +1,5 @@
 # Slice top
-include = "signoff/pme_top.limits.toml"
+include = ["signoff/pme_top.limits.toml", "signoff/pme_top.feed.toml"]
 design = "design.json"
 
 [files]
