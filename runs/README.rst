@@ -173,6 +173,17 @@ Run 07 gives sign-off's figures on the routed layouts: propagated clocks, extrac
      - 5,023.1
      - `09 Bank partition signed off`_
 
+   * - 10
+     - result
+     - signed off
+     - +35.9
+     - 0
+     - +13.8
+     - 674
+     - 0
+     - 3,163.0
+     - `10 Result partition signed off, and the top's supply feed points`_
+
 .. _01 Synthesis and sizing: 01_synthesis_sizing.rst
 .. _02 First placement of every level: 02_first_placement.rst
 .. _03 Bench on the RTL as the mutation run reads it: 03_mutation_read.rst
@@ -182,3 +193,4 @@ Run 07 gives sign-off's figures on the routed layouts: propagated clocks, extrac
 .. _07 Routing and the first whole sign-off of every level: 07_route_signoff.rst
 .. _08 Top sign-off on the current RTL and flat timing: 08_top_rerun_flat.rst
 .. _09 Bank partition signed off: 09_bank_signed_off.rst
+.. _10 Result partition signed off, and the top's supply feed points: 10_result_signed_off_ir.rst

@@ -12,8 +12,8 @@ The specification is in [doc/plan.rst](doc/plan.rst) (floorplan, clocking, budge
 
 The design is **not signed off**.
 Every level is routed and has a GDS.
-The bank partition is signed off: SIGNOFF PASS with its figures recorded (run 09).
-The result partition passes every sign-off check but the record of its figures (run 07), and the top passes 26 checks and fails ir, drc and levels, which stand in `signoff/pending` (run 08).
+Both partitions are signed off: SIGNOFF PASS with their figures recorded (runs 09 and 10).
+The top passes 26 checks and fails ir, drc and levels (run 08); ir and drc stand in `signoff/pending`, and levels waited for the partitions' passes.
 The layout figures come from commit fab4d9e, the top's from its rebuild at commit 2e097e5, the last RTL change.
 The RTL is not frozen.
 
@@ -27,7 +27,7 @@ The RTL is not frozen.
 | Max transition 180 ps (A0), clock 100 ps, clock pins 60 ps at TT | met | met at every level | [runs/07](runs/07_route_signoff.rst), [runs/08](runs/08_top_rerun_flat.rst) |
 | SLVT share | at most 32% of cells | bank 7.5%, result 1.9%, top 0% | [runs/07](runs/07_route_signoff.rst) |
 | Hold buffers | under 10% of cell area (8% top) | bank 1.4%, result 2.8%, top 3.0% | [runs/07](runs/07_route_signoff.rst), [runs/08](runs/08_top_rerun_flat.rst) |
-| Static IR drop | 0.8% partition, 1.2% top | bank 0.32%, result 0.47%; top 10.6% (open) | [runs/07](runs/07_route_signoff.rst), [runs/08](runs/08_top_rerun_flat.rst) |
+| Static IR drop | 0.8% partition, 1.2% top | bank 0.32%, result 0.47%; top 4.7%, estimated (open) | [runs/07](runs/07_route_signoff.rst), [runs/10](runs/10_result_signed_off_ir.rst) |
 | Utilization at the floorplan | bank 50%, result 54% | bank 49.6%, result 45.8% (open) | [runs/06](runs/06_result_outline.rst) |
 | Cells, synthesized | bank 28,000, result 18,000, top 8,000 (ceilings twice that) | bank 25,834, result 15,175, top 4,000 | [runs/07](runs/07_route_signoff.rst), [runs/08](runs/08_top_rerun_flat.rst) |
 | B0 ECO: 10 ps hold, 120 ps transition, 4% and 2% | met | not run yet | |
@@ -37,7 +37,7 @@ The RTL is not frozen.
 Closed:
 
 - Specification, reference model, RTL of every unit at full size, and a self-checking testbench of eleven runs that passes on the RTL, on both netlists of every level from random starts, and on the RTL as the mutation run reads it.
-- Mutation checks at every level pass their bars. At the slice level 30 of 30 and 19 of 20 in control logic are caught (commit bb6959d); the one survivor, `enc_lane == lane[0]` stuck at 1 in a bank's window, is believed to change no output, since a draining lane's candidates always lie deeper than those the filling lane writes, and a side-by-side simulation of 3 million cycles found no difference, but nothing proves it. The survivors of the bank's and the result partition's own runs (three and five) now fail tests on hand-made copies of the RTL (commits dffebdd and 2426c18); those runs have not been repeated.
+- Mutation checks at every level pass their bars. At the slice level 30 of 30 and 19 of 20 in control logic are caught (commit bb6959d); the one survivor, `enc_lane == lane[0]` stuck at 1 in a bank's window, is believed to change no output, since a draining lane's candidates always lie deeper than those the filling lane writes, and a side-by-side simulation of 3 million cycles found no difference, but nothing proves it. The bank's own run now catches every mutant, and the result partition's catches all but one, the reset of one bank's rule-enable logic stuck off, which is believed to change no output (only an extra rule read during a core reset, whose data nothing uses); no test shows it and no proof was made.
 - Line coverage 99.7% and branch coverage 99.65%, in CI. The one branch not reached is the tag-mismatch flag in `pme_result_regs`, which the ports cannot provoke in a correct design.
 - Constraints for both modes at every level, and the layout flow from synthesis to GDS and routed views at every level, from committed files.
 - Equivalence, RTL match, crossings, structure, timing, electrical, clocks, routing, LVS, DRC, power and IR at both partitions, and all but ir, drc and levels at the top.
@@ -45,9 +45,9 @@ Closed:
 
 Open:
 
-- The top's static IR drop, 10.6% on VDD at the result partition against 1.2%, once the partitions' 157.5 mW are counted: the top's grid is fed only at its 19 M7 pin shapes per rail, and the planned feed points from the chip's M8 straps and a denser grid are not in yet.
+- The top's static IR drop, 4.7% on VDD over `u_bank0` against 1.2%, with the slice fed at the crossings of the chip's M8 straps (run 10; 10.6% when fed at the M7 pins alone): the top's M6 and M7 grid over the partitions has to be denser.
 - The top's DRC: 3,685 markers of rule M4.W.3 at the partitions' pin edges, in the top's cell; cause not found.
-- The record check of the result partition and the levels check of the top: the result partition's run with `--record` has to pass before the top is run again.
+- The top's levels check: its last whole run came before the partitions' passes, and it has to be run again.
 - Global routing leaves overflow that the flow does not stop on (674 tracks in the result partition); detailed routing ends with no marker.
 - The result partition starts at 45.8% utilization, not 54%: its macro stack sets the height, and at 54% its trial global route failed (run 06).
 - The B0 ECO has not started, and the RTL is not frozen.
