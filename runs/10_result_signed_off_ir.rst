@@ -21,10 +21,15 @@ The plan feeds the slice from the chip's M8 straps at a 40 um pitch, and their c
      - 10.6%, 74.1 mV
      - 9.0%, 62.8 mV
      - ``u_result``
-   * - 133 M8 crossings a rail
+   * - 133 M8 crossings a rail, result partition's power from Liberty alone
      - 4.7%, 32.9 mV
      - 4.6%, 32.2 mV
      - ``u_bank0`` (43.3, 139.4) um
+   * - 133 M8 crossings a rail, every partition's own power (whole run)
+     - 14.6%, 102 mV
+     - 12.1%, 84.6 mV
+     - ``u_result`` (199.0, 146.9) um
 
-That second run (``signoff run --only power,ir``) counted the result partition's power from Liberty alone, because the partition's own run was being repeated at the time, so its figures are an estimate.
-The drop is still four times the top's 1.2% share, and now sits over a bank, where the partition's current leaves the top's grid through the M6 straps; the top's M6 and M7 grid over the partitions has to be denser.
+The first run with the feed points (``signoff run --only power,ir``) counted the result partition's power from Liberty alone, because the partition's own run was being repeated at the time, so its 4.7% understates the drop.
+The whole run of the top that followed counted the result partition's 62.9 mW and read 14.6%, more than with the M7 pins as feed, because those pins run the whole length of the M7 straps and held them at the supply, while point feeds leave the M7 resistance in the path.
+The top's M6 and M7 grid over the partitions is too sparse for the result partition's current, and has to be made denser or wider there.

@@ -27,7 +27,7 @@ The RTL is not frozen.
 | Max transition 180 ps (A0), clock 100 ps, clock pins 60 ps at TT | met | met at every level | [runs/07](runs/07_route_signoff.rst), [runs/08](runs/08_top_rerun_flat.rst) |
 | SLVT share | at most 32% of cells | bank 7.5%, result 1.9%, top 0% | [runs/07](runs/07_route_signoff.rst) |
 | Hold buffers | under 10% of cell area (8% top) | bank 1.4%, result 2.8%, top 3.0% | [runs/07](runs/07_route_signoff.rst), [runs/08](runs/08_top_rerun_flat.rst) |
-| Static IR drop | 0.8% partition, 1.2% top | bank 0.32%, result 0.47%; top 4.7%, estimated (open) | [runs/07](runs/07_route_signoff.rst), [runs/10](runs/10_result_signed_off_ir.rst) |
+| Static IR drop | 0.8% partition, 1.2% top | bank 0.32%, result 0.47%; top 14.6% (open) | [runs/07](runs/07_route_signoff.rst), [runs/10](runs/10_result_signed_off_ir.rst) |
 | Utilization at the floorplan | bank 50%, result 54% | bank 49.6%, result 45.8% (open) | [runs/06](runs/06_result_outline.rst) |
 | Cells, synthesized | bank 28,000, result 18,000, top 8,000 (ceilings twice that) | bank 25,834, result 15,175, top 4,000 | [runs/07](runs/07_route_signoff.rst), [runs/08](runs/08_top_rerun_flat.rst) |
 | B0 ECO: 10 ps hold, 120 ps transition, 4% and 2% | met | not run yet | |
@@ -45,7 +45,7 @@ Closed:
 
 Open:
 
-- The top's static IR drop, 4.7% on VDD over `u_bank0` against 1.2%, with the slice fed at the crossings of the chip's M8 straps (run 10; 10.6% when fed at the M7 pins alone): the top's M6 and M7 grid over the partitions has to be denser.
+- The top's static IR drop, 14.6% on VDD over `u_result` against 1.2%, with the slice fed at the crossings of the chip's M8 straps and every partition's power counted (run 10): the top's M6 and M7 grid over the partitions is too sparse for the result partition's 62.9 mW.
 - The top's DRC: 3,685 markers of rule M4.W.3 at the partitions' pin edges, in the top's cell; cause not found.
 - The top's levels check: its last whole run came before the partitions' passes, and it has to be run again.
 - Global routing leaves overflow that the flow does not stop on (674 tracks in the result partition); detailed routing ends with no marker.
