@@ -184,6 +184,17 @@ Run 07 gives sign-off's figures on the routed layouts: propagated clocks, extrac
      - 3,163.0
      - `10 Result partition signed off, and the top's supply feed points`_
 
+   * - 11
+     - top
+     - signed off, open
+     - +80.1
+     - 0
+     - +6.1
+     - not read
+     - 0
+     - 2,301.8
+     - `11 Top sign-off after both partitions passed`_
+
 .. _01 Synthesis and sizing: 01_synthesis_sizing.rst
 .. _02 First placement of every level: 02_first_placement.rst
 .. _03 Bench on the RTL as the mutation run reads it: 03_mutation_read.rst
@@ -194,3 +205,4 @@ Run 07 gives sign-off's figures on the routed layouts: propagated clocks, extrac
 .. _08 Top sign-off on the current RTL and flat timing: 08_top_rerun_flat.rst
 .. _09 Bank partition signed off: 09_bank_signed_off.rst
 .. _10 Result partition signed off, and the top's supply feed points: 10_result_signed_off_ir.rst
+.. _11 Top sign-off after both partitions passed: 11_top_open.rst

@@ -13,7 +13,7 @@ The specification is in [doc/plan.rst](doc/plan.rst) (floorplan, clocking, budge
 The design is **not signed off**.
 Every level is routed and has a GDS.
 Both partitions are signed off: SIGNOFF PASS with their figures recorded (runs 09 and 10).
-The top passes 26 checks and fails ir, drc and levels (run 08); ir and drc stand in `signoff/pending`, and levels waited for the partitions' passes.
+The top's last whole run (run 11) passed 27 checks, levels and record among them, and left ir and drc open in `signoff/pending`; it was marked FAIL only because a pending row for levels, now removed, no longer had anything under it, so with the committed list it stands at SIGNOFF OPEN.
 The layout figures come from commit fab4d9e, the top's from its rebuild at commit 2e097e5, the last RTL change.
 The RTL is not frozen.
 
@@ -47,7 +47,6 @@ Open:
 
 - The top's static IR drop, 14.6% on VDD over `u_result` against 1.2%, with the slice fed at the crossings of the chip's M8 straps and every partition's power counted (run 10): the top's M6 and M7 grid over the partitions is too sparse for the result partition's 62.9 mW.
 - The top's DRC: 3,685 markers of rule M4.W.3 at the partitions' pin edges, in the top's cell; cause not found.
-- The top's levels check: its last whole run came before the partitions' passes, and it has to be run again.
 - Global routing leaves overflow that the flow does not stop on (674 tracks in the result partition); detailed routing ends with no marker.
 - The result partition starts at 45.8% utilization, not 54%: its macro stack sets the height, and at 54% its trial global route failed (run 06).
 - The B0 ECO has not started, and the RTL is not frozen.
