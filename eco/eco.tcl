@@ -81,7 +81,7 @@ if {[worst_slack -corner SS -max] < $::env(SETUP_MARGIN)} {
 }
 
 # Repair hold with B0's uncertainty
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold
 lappend summary {*}[state repaired]
 
 # Sort the cells into added, resized and untouched

@@ -29,6 +29,20 @@ proc aim_boundary_hold {} {
   puts "hold: [llength $hold_pins] clock pins aim at 10 ps"
 }
 
+# Repair hold, with the delay cells of HOLD_CELLS free for this repair alone
+# The platform bars the weak delay cells from every step; for hold they give
+# more delay for their area than the buffers that repair otherwise takes.
+proc repair_hold {} {
+  set cells [expr {[info exists ::env(HOLD_CELLS)] ? $::env(HOLD_CELLS) : ""}]
+  if {$cells ne ""} {
+    unset_dont_use $cells
+  }
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  if {$cells ne ""} {
+    set_dont_use $cells
+  }
+}
+
 # Give every data port a buffer of its own again, and keep it through repair
 # Placement repair had turned some into inverters or taken them into logic
 # (rb_write and ev1_pattern[3] of the result partition), which sign-off counts

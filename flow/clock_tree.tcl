@@ -211,7 +211,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 aim_boundary_hold
 
 # Repair hold at both corners, then the slew that the new cells break
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold
 repair_limits
 detailed_placement
 global_connect

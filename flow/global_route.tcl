@@ -47,7 +47,7 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_limits
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 stop_on_overflow "the route after repair" $reports/congestion_repair.rpt

@@ -112,6 +112,12 @@ HOLD_MARGIN = 5
 # The slice's own inputs take the plain margin, and only the partitions' pins
 # get B0's 10 ps; with it the 528 bus inputs took 1,300 hold buffers.
 HOLD_AT_INPUTS = 0
+# Hold repair may take the platform's delay cells, which every other step is
+# barred from. With buffers alone the routed top held 7.32% of its cell area in
+# hold buffers and B0's round took it to 8.43%, over the top's 8% (run 17).
+# With the delay cells, a rebuild of run 17's top from its placement held
+# 4.3% when routed and 5.0% after B0's round.
+HOLD_CELLS = $(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_R)
 
 # Routing
 # Rounds of setup repair on the extracted route, for the AXI crossing's padding
