@@ -2,11 +2,11 @@
 # Cell targets of a level: SLVT share and hold buffer area
 
 import argparse
-import glob
 import os
 import re
 import sys
 
+from def_places import Layout
 from lef_sizes import read_sizes
 
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
@@ -32,9 +32,7 @@ def main():
 
     print(f"checking {args.def_file} against the cell targets of {args.level}")
     sizes = read_areas()
-    text = open(args.def_file).read()
-    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)[1]
-    cells = re.findall(r"^\s*-\s+(\S+)\s+(\S+)", section, re.M)
+    cells = Layout(args.def_file).masters()
     if not cells:
         print("FAIL  no cells read")
         return 1
