@@ -3,8 +3,9 @@
 
 import argparse
 import collections
-import re
 import sys
+
+from def_places import Layout
 
 # Allow 1 nm, the resolution of the marker list
 TOLERANCE = 0.001
@@ -64,27 +65,25 @@ def read_lef(path):
     return macros
 
 
-# Read units, die area, name and the placed components of some cells from a DEF
+# Read name, die area and the components of some cells from a DEF
 def read_def(path, cells):
-    text = read(path)
-    design = re.search(r"^DESIGN (\S+) ;", text, re.M)
-    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
-    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
-    header = re.search(r"^COMPONENTS (\d+) ;", text, re.M)
-    end = text.find("\nEND COMPONENTS", header.end() if header else 0)
-    if not (design and units and die and header) or end < 0:
+    try:
+        layout = Layout(path)
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    if not (layout.design and layout.units and layout.die):
         fail(f"{path}: no DESIGN, UNITS, rectangular DIEAREA or COMPONENTS")
-    entries = re.findall(r"^\s*- (\S+) (\S+)([^;]*);", text[header.end():end], re.M)
-    if len(entries) != int(header[1]):
-        fail(f"{path}: {len(entries)} components parsed of {header[1]}")
-    scale = float(units[1])
+    try:
+        entries = layout.components(cells)
+    except ValueError as error:
+        fail(str(error))
+    if entries is None:
+        fail(f"{path}: no DESIGN, UNITS, rectangular DIEAREA or COMPONENTS")
     components = {}
-    for name, cell, rest in entries:
-        if cell in cells:
-            place = re.search(r"\+ (?:FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", rest)
-            components[name] = (cell, place and (int(place[1]) / scale, int(place[2]) / scale, place[3]))
-    bounds = tuple(int(value) / scale for value in die.groups())
-    return design[1], bounds, components
+    for name, cell, status, x, y, orient in entries:
+        placed = status in ("FIXED", "PLACED", "COVER")
+        components[name] = (cell, (*layout.microns((x, y)), orient) if placed else None)
+    return layout.design, layout.microns(layout.die), components
 
 
 # Map a point of a cell of the given size into its parent
