@@ -8,6 +8,8 @@ import os
 import re
 import sys
 
+from def_places import Layout
+
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 
 # Pin sides and partition settings by level
@@ -102,37 +104,20 @@ def read_lef_sizes(paths):
 
 
 def read_def(path):
-    text = open(path).read()
-    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
-    box = [float(value) / units for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
-    rows = [(float(x) / units, float(y) / units, int(count) * float(step) / units)
-            for x, y, count, step in re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M)]
+    layout = Layout(path)
+    units = layout.units
+    box = list(layout.microns(layout.die))
+    rows = [(row.x / units, row.y / units, row.columns * row.step_x / units) for row in layout.rows() if row.lines == 1]
     core = [min(x for x, _, _ in rows), min(y for _, y, _ in rows), max(x + width for x, _, width in rows), max(y for _, y, _ in rows)]
-    components = []
-    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)[1]
-    for entry in section.split(" ;"):
-        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)
-        if match:
-            components.append((match[1], match[2], float(match[4]) / units, float(match[5]) / units, match[6]))
-        elif re.search(r"-\s+\S+\s+\S+", entry):
-            components.append((entry.split()[1], entry.split()[2], None, None, None))
+    components = [(name, master, x / units, y / units, orient) if status else (name, master, None, None, None)
+                  for name, master, status, x, y, orient in layout.components()]
     pins = {}
-    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)[1]
-    for entry in section.split(" ;"):
-        name = re.search(r"-\s+(\S+)", entry)
-        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
-        layers = re.findall(r"\+\s+LAYER\s+(\S+)", entry)
-        shape = re.search(r"\+\s+LAYER\s+\S+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
-        if name and place:
-            half = (abs(float(shape[3]) - float(shape[1])) / 2 / units, abs(float(shape[4]) - float(shape[2])) / 2 / units) if shape else (0, 0)
-            pins[name[1]] = (float(place[1]) / units, float(place[2]) / units, layers, half)
-    nets = {}
-    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)[1]
-    for entry in section.split(" ;"):
-        name = re.search(r"-\s+(\S+)", entry)
-        if name:
-            nets[name[1]] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)
-    return box, core, components, pins, nets
+    for name, pin in layout.pins().items():
+        if pin.status in ("PLACED", "FIXED"):
+            shape = pin.rects[0] if pin.rects else None
+            half = (abs(shape[3] - shape[1]) / 2 / units, abs(shape[4] - shape[2]) / 2 / units) if shape else (0, 0)
+            pins[name] = (pin.x / units, pin.y / units, pin.layers, half)
+    return box, core, components, pins, layout.nets()
 
 
 def side_of(x, y, box, half=(0, 0)):
