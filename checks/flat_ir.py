@@ -7,14 +7,12 @@ import re
 import sys
 import tomllib
 
+from def_places import Layout, place_of, statements
 from lef_sizes import read_sizes
 
 ORIENTS = {"N": (0, 0), "FN": (1, 0), "FS": (0, 1), "S": (1, 1)}
 FLIPS = {flips: name for name, flips in ORIENTS.items()}
 FILLER = re.compile(r"^FILLER")
-PLACED = re.compile(r"- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)$")
-SHAPE = re.compile(r"(?:\+ ROUTED|NEW) (\S+) (\d+) \+ SHAPE (\S+) \( (-?\d+) (-?\d+) \)"
-                   r"(?: \( (-?\d+) (-?\d+) \))?(?: (\S+))?$")
 RECT = re.compile(r"RECT \S+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)")
 
 
@@ -23,15 +21,19 @@ def fail(message):
     sys.exit(1)
 
 
-def section(text, name, path):
-    found = re.search(rf"^{name} (\d+) ;\n(.*?)^END {name}\n", text, re.S | re.M)
-    if not found:
-        fail(f"no {name} section in {path}")
-    return found[2]
+def section(layout, name):
+    body = layout.section(name)
+    if body is None:
+        fail(f"no {name} section in {layout.path}")
+    return body
 
 
-def statements(body):
-    return [" ".join(part.split()) for part in re.split(r";\s*\n", body) if part.strip()]
+# Name, master and place of a component statement
+def read_component(statement, path):
+    place = place_of(statement)
+    if not place or place[0] not in ("PLACED", "FIXED"):
+        fail(f"unplaced or unparsed component in {path}: {statement[:80]}")
+    return (*statement.split()[1:3], *place[1:])
 
 
 def read_powers(path, scale, macro_powers):
@@ -53,29 +55,17 @@ def plain(name):
     return name.replace("\\", "")
 
 
-# Shapes of each supply net, one line a shape, with the straps of one layer kept apart
-def read_wires(body, path, layer_of_straps):
-    wires = {}
-    straps = {}
-    net = None
-    for raw in body.splitlines():
-        line = " ".join(raw.split()).rstrip(" ;")
-        if not line:
-            continue
-        head = re.match(r"- (\S+) ", line)
-        if head:
-            net = head[1]
-            wires[net] = []
-            straps[net] = []
-            continue
-        found = SHAPE.match(line)
-        if not found or net is None:
-            fail(f"unparsed supply shape in {path}: {line[:80]}")
-        layer, width, kind, x0, y0, x1, y1, via = found.groups()
-        wires[net].append((layer, int(width), kind, int(x0), int(y0),
-                           None if x1 is None else int(x1), None if y1 is None else int(y1), via))
-        if layer == layer_of_straps and kind == "STRIPE" and x1 is not None:
-            straps[net].append((int(width), int(x0), int(y0), int(x1), int(y1)))
+# Shapes of each supply net, with the straps of one layer kept apart
+def read_wires(layout, layer_of_straps):
+    try:
+        wires = layout.special_shapes()
+    except ValueError as error:
+        fail(str(error))
+    if wires is None:
+        fail(f"no SPECIALNETS section in {layout.path}")
+    straps = {net: [(width, x0, y0, x1, y1) for layer, width, kind, x0, y0, x1, y1, via in shapes
+                    if layer == layer_of_straps and kind == "STRIPE" and x1 is not None]
+              for net, shapes in wires.items()}
     return wires, straps
 
 
@@ -159,15 +149,15 @@ def main():
         print(f"flat_ir: every {master} taken at {watts * 1e3:.2f} mW")
 
     # Read the top
-    text = open(args.top).read()
-    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)[1])
-    header = re.match(r"(.*?)^(?:ROW|VIAS) ", text, re.S | re.M)[1]
-    top_vias = statements(section(text, "VIAS", args.top))
-    top_components = statements(section(text, "COMPONENTS", args.top))
-    top_pins = statements(section(text, "PINS", args.top))
-    top_special = section(text, "SPECIALNETS", args.top)
-    del text
-    top_wires, top_straps = read_wires(top_special, args.top, "M7")
+    top = Layout(args.top)
+    units = top.units
+    header = top.header()
+    top_vias = statements(section(top, "VIAS"))
+    top_components = statements(section(top, "COMPONENTS"))
+    top_pins = statements(section(top, "PINS"))
+    top_special = section(top, "SPECIALNETS")
+    top_wires, top_straps = read_wires(top, "M7")
+    del top
     nets = sorted(top_wires)
     lower_vias = {statement.split()[1] for statement in top_vias
                   if re.search(r"LAYERS M5 V5 M6|RECT M5 .*RECT M6", statement)}
@@ -176,17 +166,16 @@ def main():
     vias = list(top_vias)
     loaded = {}
     for master, path in partition_defs.items():
-        body = open(path).read()
-        die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", body, re.M)
-        if not die or int(die[1]) or int(die[2]):
+        layout = Layout(path)
+        if not layout.die or layout.die[0] or layout.die[1]:
             fail(f"the die of {path} does not start at the origin")
-        renamed, lines = partition_vias(section(body, "VIAS", path), master, path)
+        renamed, lines = partition_vias(section(layout, "VIAS"), master, path)
         vias.extend(lines)
         loaded[master] = {
-            "size": (int(die[3]), int(die[4])),
+            "size": layout.die[2:],
             "vias": renamed,
-            "components": statements(section(body, "COMPONENTS", path)),
-            "wires": read_wires(section(body, "SPECIALNETS", path), path, "M5"),
+            "components": statements(section(layout, "COMPONENTS")),
+            "wires": read_wires(layout, "M5"),
             "powers": read_powers(level_powers[master], args.partition_scale, macro_powers),
         }
 
@@ -194,12 +183,9 @@ def main():
     components = []
     placements = []
     for statement in top_components:
-        found = PLACED.match(statement)
-        if not found:
-            fail(f"unplaced or unparsed component in {args.top}: {statement[:80]}")
-        name, master, x, y, orient = found.groups()
+        name, master, x, y, orient = read_component(statement, args.top)
         if master in partition_defs:
-            placements.append(Placement(name, master, int(x), int(y), orient, *loaded[master]["size"]))
+            placements.append(Placement(name, master, x, y, orient, *loaded[master]["size"]))
         elif not FILLER.match(master):
             components.append(statement)
     if not placements:
@@ -223,16 +209,13 @@ def main():
         path = partition_defs[placement.master]
         placed = set()
         for statement in part["components"]:
-            found = PLACED.match(statement)
-            if not found:
-                fail(f"unplaced or unparsed component in {path}: {statement[:80]}")
-            name, master, x, y, orient = found.groups()
+            name, master, x, y, orient = read_component(statement, path)
             if FILLER.match(master):
                 continue
             if master not in sizes:
                 fail(f"no LEF size for {master}")
             width, height = (round(size * units) for size in sizes[master])
-            left, bottom = placement.corner(int(x), int(y), width, height)
+            left, bottom = placement.corner(x, y, width, height)
             flat = f"{placement.name}/{name}"
             components.append(f"- {flat} {master} + FIXED ( {left} {bottom} ) {placement.orient(orient)}")
             placed.add(plain(name))
