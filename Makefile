@@ -16,6 +16,15 @@ LEVELS = pme_bank pme_result pme_top
 LEVEL ?= pme_bank
 BUILD ?= build/$(LEVEL)
 
+# Revisions: A0 from the flow in build/LEVEL, B0 from the ECO round on each
+# routed A0 level in build/LEVEL_b0
+REVISIONS = a0 b0
+REV = a0
+rev_suffix = $(if $(filter-out a0,$(1)),_$(1))
+rev_build = build/$(1)$(call rev_suffix,$(2))
+REV_SUFFIX = $(call rev_suffix,$(REV))
+REV_SDC = $(subst _,.,$(REV_SUFFIX))
+
 # Kit
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
@@ -212,19 +221,16 @@ route: $(BUILD)/final.odb $(BUILD)/final.png
 gds: $(BUILD)/final.gds
 routed-views: $(BUILD)/views/$(TOP).routed
 
-# Hand-off views of every revision and level, each from its routed database
-# and GDS: A0 from the flow's own build, B0 from the ECO's build beside it
-REVISIONS = a0 b0
-REVISION = a0
+# Hand-off views of every revision and level, each from its routed database and GDS
 HANDOFF_ROOT = build/views
-HANDOFF_FROM = $(if $(filter a0,$(REVISION)),build/$(LEVEL),build/$(LEVEL)_$(REVISION))
-HANDOFF_DIR = $(HANDOFF_ROOT)/$(REVISION)/$(LEVEL)
-HANDOFF_MISSING = $(if $(filter a0,$(REVISION)),route and stream it first (make signoff),run its ECO first, or build A0 alone with REVISIONS=a0)
-HANDOFF_LOGS = $(HANDOFF_ROOT)/$(REVISION)/logs
-handoff_sdc = $(if $(filter a0,$(REVISION)),constraints/$(LEVEL).$(1).sdc,constraints/$(LEVEL).$(REVISION).$(1).sdc)
+HANDOFF_FROM = $(call rev_build,$(LEVEL),$(REV))
+HANDOFF_DIR = $(HANDOFF_ROOT)/$(REV)/$(LEVEL)
+HANDOFF_MISSING = $(if $(filter a0,$(REV)),route and stream it first (make signoff),run its ECO first, or build A0 alone with REVISIONS=a0)
+HANDOFF_LOGS = $(HANDOFF_ROOT)/$(REV)/logs
+handoff_sdc = constraints/$(LEVEL)$(REV_SDC).$(1).sdc
 HANDOFF_SDCS = $(call handoff_sdc,func) $(call handoff_sdc,shift)
 # The top is timed with its partitions' hand-off views of the same revision.
-HANDOFF_PARTS = $(foreach part,$(PARTITIONS),$(addprefix $(HANDOFF_ROOT)/$(REVISION)/$(part)/$(part),.lef _ss.lib _tt.lib _ff.lib))
+HANDOFF_PARTS = $(foreach part,$(PARTITIONS),$(addprefix $(HANDOFF_ROOT)/$(REV)/$(part)/$(part),.lef _ss.lib _tt.lib _ff.lib))
 HANDOFF_MACRO_LEFS = $(KIT_MACRO_LEFS) $(filter %.lef,$(HANDOFF_PARTS))
 HANDOFF_MACRO_LIBS = $(KIT_MACRO_LIBS) $(filter %_ss.lib,$(HANDOFF_PARTS))
 # B0's constraints may read A0's, so the stamp takes both.
@@ -236,9 +242,9 @@ HANDOFF_SESSION = FROM=final BUILD_DIR=$(HANDOFF_FROM) VIEWS_DIR=$(HANDOFF_DIR) 
 
 .PHONY: views handoff-views
 views:
-	for revision in $(REVISIONS); do \
+	for rev in $(REVISIONS); do \
 	  for level in $(LEVELS); do \
-	    $(MAKE) LEVEL=$$level REVISION=$$revision handoff-views; \
+	    $(MAKE) LEVEL=$$level REV=$$rev handoff-views; \
 	  done; \
 	done
 
@@ -247,12 +253,12 @@ handoff-views: $(HANDOFF_DIR)/$(LEVEL).done
 # A revision that has not been routed stops the target, so that no hand-off goes out short of a level
 $(HANDOFF_DIR)/views.stamp: FORCE
 	@for file in $(HANDOFF_INPUTS); do \
-	  test -f $$file || { echo "views: FAIL, $(REVISION) of $(LEVEL) has no $$file: $(HANDOFF_MISSING)"; exit 1; }; \
+	  test -f $$file || { echo "views: FAIL, $(REV) of $(LEVEL) has no $$file: $(HANDOFF_MISSING)"; exit 1; }; \
 	done
 	$(call stamp,$(HANDOFF_INPUTS) flow/open.tcl flow/abstract.tcl flow/views.tcl flow/pin_map.py flow/$(LEVEL).mk constraints/common.sdc,$(LAYOUT_SETTINGS) $(ROUTE_SETTINGS))
 
 $(HANDOFF_DIR)/$(LEVEL).done: $(HANDOFF_DIR)/views.stamp
-	@echo "views: $(REVISION) $(LEVEL) from $(HANDOFF_FROM)"
+	@echo "views: $(REV) $(LEVEL) from $(HANDOFF_FROM)"
 	mkdir -p $(HANDOFF_LOGS)
 	cp $(HANDOFF_FROM)/final.gds $(HANDOFF_DIR)/$(LEVEL).gds
 	python3 flow/pin_map.py $(HANDOFF_FROM)/final.def $(HANDOFF_DIR)/$(LEVEL).pins.csv
@@ -330,11 +336,6 @@ four-state-selftest:
 	  echo "four-state: the damaged copy did not get as far as the check"; tail -3 build/four_state/unreset.log; exit 1; \
 	fi
 
-# Revision of the routed levels that the own checks judge: empty for A0, b0 for
-# the ECO's layouts in build/LEVEL_b0 and their sign-off runs
-REV =
-REV_SUFFIX = $(if $(REV),_$(REV))
-REV_SDC = $(if $(REV),.$(REV))
 
 # Scan shift simulation through every chain of a placed level
 SCAN_DIR = build/scan$(REV_SUFFIX)

@@ -5,21 +5,21 @@ cd "$(dirname "$0")/.."
 
 # REV=b0 judges the ECO's layouts in build/LEVEL_b0 and their sign-off runs; the
 # checks' self-tests run with A0 alone, since they test the checks and not a layout
-rev=${REV:-}
-suffix=${rev:+_$rev}
+rev=${REV:-a0}
+suffix=$([ "$rev" = a0 ] || echo "_$rev")
 label=layout_checks${suffix}
 logs=build/layout_checks${suffix}
 source checks/steps.sh
 
 # No control output unknown after reset, and the check on an unreset copy
-if [ -z "$rev" ]; then
+if [ "$rev" = a0 ]; then
   step four-state make four-state
   step four-state-selftest make four-state-selftest
 fi
 
 # A shift through all 24 chains of the routed slice, and the check on a cut chain
 step scan-shift make LEVEL=pme_top BUILD=build/pme_top$suffix REV=$rev SCAN_STAGE=final scan-shift
-[ -z "$rev" ] && step scan-shift-selftest make SCAN_STAGE=final scan-shift-selftest
+[ "$rev" = a0 ] && step scan-shift-selftest make SCAN_STAGE=final scan-shift-selftest
 
 # Utilization, scan, SLVT share and hold buffers of each routed level
 for level in pme_bank pme_result pme_top; do
@@ -27,26 +27,26 @@ for level in pme_bank pme_result pme_top; do
     --settings "flow/$level.mk" --limits "signoff/$level.limits.toml"
   step "cells-$level" make LEVEL=$level BUILD=build/$level$suffix CELL_STAGE=final cell-targets
 done
-if [ -z "$rev" ]; then
+if [ "$rev" = a0 ]; then
   step targets-selftest checks/floorplan_selftest.sh build/pme_bank/final.def
   step cells-selftest make CELL_STAGE=final cell-targets-selftest
 fi
 
 # Clock insertion delay of the partitions
 step clock-targets make REV=$rev clock-targets
-[ -z "$rev" ] && step clock-targets-selftest make clock-targets-selftest
+[ "$rev" = a0 ] && step clock-targets-selftest make clock-targets-selftest
 
 # Flat timing across the levels, and the check with the period halved
 step flat-timing make REV=$rev flat-timing
-[ -z "$rev" ] && step flat-timing-selftest make flat-timing-selftest
+[ "$rev" = a0 ] && step flat-timing-selftest make flat-timing-selftest
 
 # Stand-ins where sign-off does not judge the slice as built, and the static IR drop
 # of the whole slice with each partition's current where it is drawn
 step nested-pins make REV=$rev nested-pins
-[ -z "$rev" ] && step nested-pins-selftest make nested-pins-selftest
+[ "$rev" = a0 ] && step nested-pins-selftest make nested-pins-selftest
 step macro-power make REV=$rev macro-power
-[ -z "$rev" ] && step macro-power-selftest make macro-power-selftest
+[ "$rev" = a0 ] && step macro-power-selftest make macro-power-selftest
 step flat-ir make REV=$rev flat-ir
-[ -z "$rev" ] && step flat-ir-selftest make flat-ir-selftest
+[ "$rev" = a0 ] && step flat-ir-selftest make flat-ir-selftest
 
 finish

@@ -668,7 +668,7 @@ Hand-off views
 --------------
 
 ``make views`` writes the hand-off views of both revisions at every level, from each level's routed database and GDS.
-A0 comes from ``build/LEVEL/`` and B0 from the ECO's ``build/LEVEL_b0/``, and the views go to ``build/views/REVISION/LEVEL/``.
+A0 comes from ``build/LEVEL/`` and B0 from the ECO's ``build/LEVEL_b0/``, and the views go to ``build/views/REV/LEVEL/``.
 The target fails on the first level whose database, GDS or constraints are missing and names the file, so a hand-off never goes out short of a level.
 ``make views REVISIONS=a0`` builds A0 alone.
 The target never routes a level, so you route and sign off first (``make signoff``).

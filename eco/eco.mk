@@ -1,6 +1,6 @@
 # B0 ECO on each routed A0 level
 
-B0_BUILD    = build/$(LEVEL)_b0
+B0_BUILD    = $(call rev_build,$(LEVEL),b0)
 B0_SDC_FUNC = constraints/$(LEVEL).b0.func.sdc
 
 # Repair data transition to 108 ps, 10% under B0's 120 ps, for the change from

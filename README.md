@@ -72,7 +72,7 @@ Make `build/` a link to a folder of your own, since a build takes a few gigabyte
 | `make place-pme_bank` | One level through detailed placement and its reports (also `synth-`, `floorplan-`, `abstract-`) |
 | `make LEVEL=pme_bank equiv` | Proves a level's placed netlist equal to its RTL |
 | `make readme-picture` | Draws `doc/images/pme_top_routed.png`, the floorplan picture above, from the routed top and partitions |
-| `make views` | Writes the hand-off views of A0 and B0 at every level (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes, pin map) into `build/views/REVISION/LEVEL/` from the routed databases, and fails on a revision not yet routed. `REVISIONS=a0` builds A0 alone, and [doc/integration.rst](doc/integration.rst) describes the files |
+| `make views` | Writes the hand-off views of A0 and B0 at every level (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes, pin map) into `build/views/REV/LEVEL/` from the routed databases, and fails on a revision not yet routed. `REVISIONS=a0` builds A0 alone, and [doc/integration.rst](doc/integration.rst) describes the files |
 | `make signoff` | Routes every level of A0, streams its GDS and runs the whole sign-off of the bank, the result partition and the top, then builds B0 by the ECO round on each routed A0 level and signs it off the same way, and runs `make layout-checks` on both revisions; `SIGNOFF_FLAGS=--record` records the figures |
 | `make b0-pme_bank` | The B0 ECO round on one routed A0 level, into `build/LEVEL_b0/` (also `b0-pme_result`, `b0-pme_top`, `b0-all`) |
 | `make layout-checks` | The project's own checks of the routed A0 levels, each also on a damaged input: four-state, scan shift, floorplan and cell targets, clock insertion, flat timing, nested SRAM pins, SRAM power and flat IR; `REV=b0` runs them on B0 |
