@@ -61,33 +61,33 @@ pme_result_b0,timed_endpoints,19426
 pme_result_b0,wire_length_um,215425
 pme_top,bench_throughput_mwps,1000
 pme_top,bench_verdict_latency_cycles,17
-pme_top,cell_area_um2,2194.29
+pme_top,cell_area_um2,2145.29
 pme_top,core_area_um2,109827
 pme_top,die_area_um2,111285
 pme_top,excepted_endpoints,20
 pme_top,exceptions,10
-pme_top,hold_slack_ns,0.006871
+pme_top,hold_slack_ns,0.007943
 pme_top,max_delays_ns,13.909
 pme_top,period_ns,1
-pme_top,power_mw,154.395
-pme_top,setup_slack_ns,0.064905
+pme_top,power_mw,154.034
+pme_top,setup_slack_ns,0.065919
 pme_top,synth_cells,4000
 pme_top,timed_endpoints,8240
-pme_top,wire_length_um,364425
+pme_top,wire_length_um,364110
 pme_top_b0,bench_throughput_mwps,1000
 pme_top_b0,bench_verdict_latency_cycles,17
-pme_top_b0,cell_area_um2,2220.91
+pme_top_b0,cell_area_um2,2161.35
 pme_top_b0,core_area_um2,109827
 pme_top_b0,die_area_um2,111285
-pme_top_b0,eco_changed_pct,2.41429
-pme_top_b0,eco_moved_pct,0.00603573
+pme_top_b0,eco_changed_pct,1.71996
+pme_top_b0,eco_moved_pct,0
 pme_top_b0,excepted_endpoints,20
 pme_top_b0,exceptions,10
-pme_top_b0,hold_slack_ns,0.010767
+pme_top_b0,hold_slack_ns,0.011327
 pme_top_b0,max_delays_ns,13.909
 pme_top_b0,period_ns,1
-pme_top_b0,power_mw,154.517
-pme_top_b0,setup_slack_ns,0.064906
+pme_top_b0,power_mw,154.095
+pme_top_b0,setup_slack_ns,0.06594
 pme_top_b0,synth_cells,4000
 pme_top_b0,timed_endpoints,8240
-pme_top_b0,wire_length_um,364762
+pme_top_b0,wire_length_um,364372
