@@ -3,7 +3,7 @@ Chinhoyi-PME plan
 
 Chinhoyi-PME is the payload signature matcher for one 25GbE port of a 400G network security processor, which has 16 such slices.
 The slice takes a packet's payload as a stream of 32-bit words, looks at each byte position for any of up to 1,792 programmable signatures, and returns one 128-bit verdict for each packet.
-It is built in ASAP7 for a 1.0 GHz core clock, with 28 SRAMs and 164,875 routed cells (run 17), where the specification estimated 138,000.
+It is built in ASAP7 for a 1.0 GHz core clock, with 28 SRAMs and 164,412 routed cells (run 18), where the specification estimated 138,000.
 A0 is the first revision, and B0 is A0 after an ECO to tighter hold and transition rules.
 
 This plan is the specification of the slice, with its floorplan and clocking.
@@ -355,7 +355,7 @@ The core of 57.456 x 252.72 = 14,520.3 um² has 5,034.6 um² outside the macros 
 Utilization is standard-cell area over the core area less macros and their halos.
 Halos that overlap, as between stacked macros, are subtracted once, and only within the core.
 Routed figures count tap, buffer, repair and clock cells but not fill, and come from the floorplan and scan target check on the routed DEF.
-The table gives the outlines of the routed levels of run 17.
+The table gives the outlines of the routed levels of run 18.
 
 .. list-table::
    :header-rows: 1
@@ -384,14 +384,14 @@ The table gives the outlines of the routed levels of run 17.
      - 61.78 x 257.04
    * - ``pme_top``
      - 4,000
-     - 16,568
-     - 2,194.3
-     - 10.9% routed
+     - 16,105
+     - 2,145.3
+     - 10.7% routed
      - 391.12 x 280.80
      - 393.29 x 282.96
 
 The specification estimated 28,000 cells for a bank, 18,000 for the result partition and 8,000 for the top's own logic.
-With four banks the slice has 4 × 31,862 + 20,859 + 16,568 = 164,875 routed cells, fill aside, against the estimated 138,000.
+With four banks the slice has 4 × 31,862 + 20,859 + 16,105 = 164,412 routed cells, fill aside, against the estimated 138,000.
 
 The die holds the five partitions in one row, with channels between them and strips along its edges.
 Partitions start on the 0.048 um track pitch, so that the pins of the mirrored banks stay on tracks.
@@ -401,7 +401,7 @@ The die height is rounded up to whole multiples of 2.16 um, which makes the nort
 The die is 2 × 10.032 + 4 × 65.88 + 61.776 + 3 × 11.976 + 12.0 = 393.29 um wide and 12.0 + 257.04 + 13.92 = 282.96 um tall, 111,285 um², a ratio of 1.39.
 
 The core of the top is 391.12 x 280.80 = 109,826.5 um², of which 23,557.9 um² lie outside the partitions and their 1 um halos.
-The top's 2,194.3 um² of routed cells give it 10.9% utilization (run 17), so the top is limited by wiring rather than by cell area.
+The top's 2,145.3 um² of routed cells give it 10.7% utilization (run 18), so the top is limited by wiring rather than by cell area.
 Placement adds port buffers for 1,416 pins and 2,112 bus repeaters to the 4,000 synthesized cells.
 
 Arrangement
@@ -504,8 +504,8 @@ At the typical corner's 0.70 V, that is 5.6 mV and 8.4 mV of the 14 mV.
 The result partition sets the top's grid.
 It draws 62.9 mW in the sign-off's power analysis, 44 mW of it in its eight register files at its north end, on an outline the size of a bank's 18.7 mW.
 With M6 at 10.8 um and M7 at 21.6 um, the whole slice dropped 5.7% on VDD at those register files, and the M7 segments between the feed points carried most of it.
-M7 at 2.7 um and 0.64 um wide and M6 at 5.4 um and 0.544 um wide bring that to 1.40% on each rail for the whole slice (run 17).
-Solved again with the partitions' layers below their M5 pins made ideal, the top's grid takes 1.16% on VDD and 1.17% on VSS from the feed points to ``u_result``'s pins, within its 1.2%, and the partition's own share is 0.25%; at 0.544 um the M7 straps took 1.24% (run 17).
+M7 at 2.7 um and 0.64 um wide and M6 at 5.4 um and 0.544 um wide bring that to 1.40% on each rail for the whole slice (runs 17 and 18).
+Solved again with the partitions' layers below their M5 pins made ideal, the top's grid takes 1.16% on VDD and 1.17% on VSS from the feed points to ``u_result``'s pins, within its 1.2%, and the partition's own share is 0.25% (run 18). With 0.544 um M7 straps, the top's grid took 1.24% on run 12's layout (run 17).
 ``make flat-ir`` gives these figures, with every partition's cells, macros and grid flattened into the top, because the sign-off's check of the top takes each partition's power at one point.
 
 The specification assumes 2.0 mW for each ``fakeram_256x128`` and 0.9 mW for each ``fakeregfile_128x64``.
@@ -662,7 +662,7 @@ A trial tree, recorded with the partition views of run 05, gives these figures (
 At SS the result partition's trial tree is 2.2 ps above the target and the bank's is 25.5 ps above it, outside the 20 ps, so the two differ by 23.3 ps.
 At FF both are slower than planned, by 35.4 ps in the bank and 43.0 ps in the result partition, and the two differ by 7.6 ps in the other direction.
 These figures come before the real clock trees.
-The routed partitions of run 17 give 222.5 ps (bank) and 234.3 ps (result) at SS and 135.1 ps and 145.7 ps at FF, 11.8 ps apart at SS, and these set the top's boundary registers.
+The routed partitions of runs 17 and 18 give 222.5 ps (bank) and 234.3 ps (result) at SS and 135.1 ps and 145.7 ps at FF, 11.8 ps apart at SS, and these set the top's boundary registers.
 
 The top's tree brings ``core_clk`` from its north-edge pin to the five partition clock pins with equal arrival.
 It clocks the top's ``core_clk`` registers, the boundary registers among them, at the partitions' mean register arrival, which is 250 ps after the partition pins at the target.
@@ -710,7 +710,9 @@ A macro input here is a data, address or enable pin, 128 + 8 + 2 = 138 on a ``fa
 A0 therefore repairs hold at all macro inputs and partition inputs with B0's 10 ps.
 A0 repairs data transition to about 140 ps, so that a net between 120 and 140 ps needs only one resize in B0.
 A0 also keeps whitespace beside the densest pipelines, the prefix array and the compare tree, for B0's buffers.
-In run 17 the ECO round added or resized 297 cells of the bank's 31,862 (0.93%) and moved none, 72 of the result partition's 20,859 (0.35%) and moved 3, and 342 added and 58 resized of the top's 16,568 (2.41%), with 1 moved at the top.
+In run 18 the ECO round added or resized 297 cells of the bank's 31,862 (0.93%) and moved none, 72 of the result partition's 20,859 (0.35%) and moved 3, and 277 of the top's 16,105 (1.72%) and moved none.
+The top's hold repair takes the platform's delay cells (HB1xp67 to HB4xp67), which the flow bars from every other step, because they give more delay for their area than buffers.
+The top then holds 4.27% of its cell area in hold cells in A0 and 4.98% in B0 (run 18), where buffers alone gave 7.32% and 8.43% (run 17).
 Because A0 had already repaired the macro and partition inputs to B0's 10 ps, the bank's new hold buffers went to scan inputs, mostly on the prefix registers, and the resized cells were mostly A0's hold buffers at SRAM inputs, swapped to faster cells for the 120 ps transition (run 16).
 
 Cell ceilings
@@ -733,6 +735,6 @@ RTL status
 ----------
 
 The RTL is frozen at commit 6f63a59.
-Every unit is written at full size with ``NUM_PREFIXES`` at 56, and every level of A0 and B0 has been routed and taken through the whole sign-off from a clean checkout (run 17).
+Every unit is written at full size with ``NUM_PREFIXES`` at 56, and every level of A0 and B0 has been routed and taken through the whole sign-off from a clean checkout (run 18, release 1.0).
 The last RTL change drops a prefix's pending matches when its mask is written (design review R17); the one before it (commit 2e097e5) gates the ports from each reset synchronizer's second flop and resets the logic from a third, because the sign-off crossing check failed the first flop's fan-out.
 Every later change needs a reason from a report, a review or a failing test.

@@ -4,37 +4,39 @@ Chinhoyi-PME is the payload signature matcher for one 25GbE port of a 400G netwo
 It scans every 32-bit payload word against 1,792 programmable signatures at 1.0 GHz and returns one 128-bit verdict per packet, with AXI4-Lite access to its prefix, suffix and rule tables and to one 64-bit counter per pattern.
 It is built in ASAP7 as three levels: the bank partition `pme_bank` (56 prefixes, four 256x128 SRAMs) placed four times, the result partition `pme_result` (four 256x128 SRAMs and eight 128x64 register files), and the top `pme_top`, which also carries the packet buffer's 528-bit bus from the west edge to the east edge.
 
-![Floorplan of the routed top of run 17, 393 x 283 um: the four banks and the result partition in one row, their SRAMs and register files drawn by kind and the standard cells shaded, with the top's own cells in the strips and channels](doc/images/pme_top_routed.png)
+![Floorplan of the routed top of run 18, 393 x 283 um: the four banks and the result partition in one row, their SRAMs and register files drawn by kind and the standard cells shaded, with the top's own cells in the strips and channels](doc/images/pme_top_routed.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst) (floorplan, clocking, budgets) and [doc/interface.rst](doc/interface.rst) (ports, registers and the outcome of every collision), and the review of the plan in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is **not signed off**. The bank and the result partition give SIGNOFF PASS in A0 and in B0. The top stands at SIGNOFF OPEN in both revisions, on its drc and ir items, which are faults of the sign-off command, and B0's top misses its hold-buffer share (8.43% of its cell area against 8%).
+This is release 1.0 of A0 and B0.
+Its layouts and figures come from run 18, one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 7d692ad, which routed every level of A0, streamed it to GDS and signed it off whole in both modes, then built B0 by the ECO round on each routed A0 level, signed it off the same way, and ran the project's own checks on both revisions, in 81 minutes ([runs/18](runs/18_release.rst)).
+The commits after 7d692ad change only the own checks' code, the make variable that names the revision and the documents; at commit cef2fd4 the own checks passed again on run 18's build with the same figures, and `make views` wrote the hand-off views of both revisions.
 
-One `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 7ff797a (run 17) routed every level of A0, streamed it to GDS and signed it off whole in both modes, then built B0 by the ECO round on each routed A0 level, signed it off the same way, and ran the project's own checks on both revisions, in 76 minutes.
-The bank and the result partition give SIGNOFF PASS in both revisions.
-The top gives SIGNOFF OPEN in both revisions: every check passes but ir and drc, which are `tool:` rows with `make flat-ir` and `make nested-pins` standing in ([runs/signoff/pme_top.txt](runs/signoff/pme_top.txt), [pme_top_b0.txt](runs/signoff/pme_top_b0.txt)).
+The release is **not signed off in full**.
+The bank and the result partition give SIGNOFF PASS in A0 and in B0.
+The top gives SIGNOFF OPEN in both revisions: every check passes but ir and drc, which are faults of the sign-off command, kept as `tool:` rows in `signoff/pending` with `make flat-ir` and `make nested-pins` standing in ([runs/signoff/pme_top.txt](runs/signoff/pme_top.txt), [pme_top_b0.txt](runs/signoff/pme_top_b0.txt)).
+Every other target of the specification is met in both revisions, B0's 10 ps of hold uncertainty and 120 ps of transition included.
 Global routing ends with no overflow at every level, and detailed routing with no marker.
-The RTL is frozen at commit 6f63a59, the last RTL change, and the figures below come from run 17 unless a row names another run.
-Release 1.0 is not declared yet, because B0's top misses its hold-buffer share.
+The RTL is frozen at commit 6f63a59, the last RTL change, and the figures below come from run 18 unless a row names another run.
 
 | Target | Specification | A0 | B0 | Run |
 |---|---|---|---|---|
 | Throughput, 16 to 375-word packets | at least 781.25 Mwords/s | 1000.0 Mwords/s | the same RTL | bench `test=workload`, every sign-off run |
 | Verdict latency | at most 20 cycles | 17 cycles | the same RTL | bench `test=workload`, every sign-off run |
-| Setup at SS, 1.0 GHz, routed | met | bank +30.1 ps, result +34.9 ps, top +64.9 ps; flat +58.4 ps | bank +26.7 ps, result +34.8 ps, top +64.9 ps; flat +59.3 ps | [runs/17](runs/17_closure_rebuild.rst) |
-| Hold at SS, TT and FF | met with A0's 5 ps and B0's 10 ps of uncertainty | bank +11.7 ps, result +12.7 ps, top +6.9 ps; flat +6.6 ps at FF | bank +10.3 ps, result +7.7 ps, top +10.8 ps; flat +7.7 ps at FF | [runs/17](runs/17_closure_rebuild.rst) |
-| Max transition on data | 180 ps (A0), 120 ps (B0) | worst 146.3 ps (bank) | worst 108.3 ps (bank), 85.0 ps (top) | [runs/17](runs/17_closure_rebuild.rst) |
-| Clock transition | 100 ps, clock pins 60 ps at TT | met at every level | met at every level | [runs/17](runs/17_closure_rebuild.rst) |
-| ECO changes against the A0 database | at most 4% added or resized, 2% moved | | bank 0.93% and 0%, result 0.35% and 0.014%, top 2.41% and 0.006% | [runs/17](runs/17_closure_rebuild.rst) |
-| SLVT share | at most 32% of cells | bank 6.8%, result 0.9%, top 0% | bank 6.8%, result 1.0%, top 0% | [runs/17](runs/17_closure_rebuild.rst) |
-| Hold buffers | under 10% of cell area (8% top) | bank 1.69%, result 3.57%, top 7.32% | bank 1.88%, result 3.62%, top 8.43% (missed) | [runs/17](runs/17_closure_rebuild.rst) |
-| Static IR drop | 0.8% partition, 1.2% top, 2% in all | bank 0.47%, result 0.75%; top top 3.82% on VDD and 4.30% on VSS by the sign-off, which puts each partition on one node (open, `tool:`); flat, the top's grid 1.16% to `u_result`'s pins and the slice 1.40% | bank 0.47%, result 0.75%; top as A0: top 3.82% and 4.30% by the sign-off (open, `tool:`); flat, the top's grid 1.16% and the slice 1.40% | [runs/17](runs/17_closure_rebuild.rst) |
-| Global route overflow | none | none at any level | the ECO reroutes its changed nets on the A0 routes | [runs/17](runs/17_closure_rebuild.rst) |
-| Utilization at the floorplan | bank 50%, result 54% | bank 49.5%, result 53.9% (the 54% width rounded to whole sites) | frozen | [runs/13](runs/13_result_outline_54.rst), [runs/17](runs/17_closure_rebuild.rst) |
-| Die area | bank 16,450 to 16,960 um², result 15,200 to 16,280, top 109,000 to 112,000 | bank 16,791, result 15,879, top 111,285 | frozen | [runs/17](runs/17_closure_rebuild.rst) |
-| Cells, synthesized | bank 28,000, result 18,000, top 8,000 (ceilings twice that) | bank 25,962, result 15,175, top 4,000 | the same netlists | [runs/17](runs/17_closure_rebuild.rst) |
+| Setup at SS, 1.0 GHz, routed | met | bank +30.1 ps, result +34.9 ps, top +65.9 ps; flat +59.8 ps | bank +26.7 ps, result +34.8 ps, top +65.9 ps; flat +59.3 ps | [runs/18](runs/18_release.rst) |
+| Hold at SS, TT and FF | met with A0's 5 ps and B0's 10 ps of uncertainty | bank +11.7 ps, result +12.7 ps, top +7.9 ps; flat +7.7 ps at FF | bank +10.3 ps, result +7.7 ps, top +11.3 ps; flat +7.7 ps at FF | [runs/18](runs/18_release.rst) |
+| Max transition on data | 180 ps (A0), 120 ps (B0) | worst 146.3 ps (bank) | worst 108.3 ps (bank), 82.9 ps (top) | [runs/18](runs/18_release.rst) |
+| Clock transition | 100 ps, clock pins 60 ps at TT | met at every level | met at every level | [runs/18](runs/18_release.rst) |
+| ECO changes against the A0 database | at most 4% added or resized, 2% moved | | bank 0.93% and 0%, result 0.35% and 0.014%, top 1.72% and 0% | [runs/18](runs/18_release.rst) |
+| SLVT share | at most 32% of cells | bank 6.8%, result 0.9%, top 0% | bank 6.8%, result 1.0%, top 0% | [runs/18](runs/18_release.rst) |
+| Hold buffers | under 10% of cell area (8% top) | bank 1.69%, result 3.57%, top 4.27% | bank 1.88%, result 3.62%, top 4.98% | [runs/18](runs/18_release.rst) |
+| Static IR drop | 0.8% partition, 1.2% top, 2% in all | bank 0.47%, result 0.75%; top 3.82% on VDD and 4.30% on VSS by the sign-off, which puts each partition on one node (open, `tool:`); flat, the top's grid 1.16% to `u_result`'s pins and the slice 1.40% | bank 0.47%, result 0.75%; top as A0: 3.82% and 4.30% by the sign-off (open, `tool:`); flat, the top's grid 1.16% and the slice 1.40% | [runs/18](runs/18_release.rst) |
+| Global route overflow | none | none at any level | the ECO reroutes its changed nets on the A0 routes | [runs/18](runs/18_release.rst) |
+| Utilization at the floorplan | bank 50%, result 54% | bank 49.5%, result 53.9% (the 54% width rounded to whole sites) | frozen | [runs/13](runs/13_result_outline_54.rst), [runs/18](runs/18_release.rst) |
+| Die area | bank 16,450 to 16,960 um², result 15,200 to 16,280, top 109,000 to 112,000 | bank 16,791, result 15,879, top 111,285 | frozen | [runs/18](runs/18_release.rst) |
+| Cells, synthesized | bank 28,000, result 18,000, top 8,000 (ceilings twice that) | bank 25,962, result 15,175, top 4,000 | the same netlists | [runs/18](runs/18_release.rst) |
 | Line and branch coverage | at least 90% | 99.7% lines, 99.66% branches | the same RTL | [runs/15](runs/15_tests_mutants_repeat.rst), CI |
 
 ## What is closed and what is open
@@ -45,20 +47,20 @@ Closed in both revisions:
 - Mutation checks at every level pass their bars. The three mutants that the benches leave alive (`enc_lane == lane[0]` stuck at 1 in a bank's window, `|mask_write` stuck at 1 at a bank's cancel prefix register, and one bank's rule-enable reset stuck off in the result partition) are each proved to change no output of their level, against the units around them (`make mutant-proofs`, in CI, [runs/15](runs/15_tests_mutants_repeat.rst)).
 - Line and branch coverage above 90%, in CI.
 - The result partition starts at its 54% utilization (53.9%, the width rounded up to whole sites), with its register files north of a 10.8 um junction, and every level meets its die-area goal ([runs/13](runs/13_result_outline_54.rst)).
-- Global routing ends with no overflow at every level and the flow stops on any ([runs/14](runs/14_global_route_overflow.rst), [runs/17](runs/17_closure_rebuild.rst)).
+- Global routing ends with no overflow at every level and the flow stops on any ([runs/14](runs/14_global_route_overflow.rst), [runs/18](runs/18_release.rst)).
 - Every check of `signoff` at the bank and the result partition in A0 and B0, and every check but ir and drc at the top, which are open as faults of the command (below).
-- B0 by a scripted ECO round on each routed A0 level (`eco/`), with the A0 layout frozen as sign-off's frozen check reads it, and its changes within 4% and 2% ([runs/16](runs/16_b0_eco.rst), [runs/17](runs/17_closure_rebuild.rst)).
-- The project's own checks after sign-off, on A0 and on B0 (`make layout-checks`, `REV=b0`): four-state simulation, a scan shift through all 24 chains of the routed slice, utilization and scan targets, SLVT and hold buffer shares, clock insertion delay, flat timing, the flat IR drop of the whole slice split between the top's grid and each partition, SRAM power for IR, and the nested SRAM pins under the top's M4.W.3 markers. Each is also run on a damaged input and seen to fail. In run 17 all 22 passed on A0 and 11 of 12 on B0, where the top's hold buffers miss their share (below).
-- The hand-off views of both revisions (`make views`) and the integration guide ([doc/integration.rst](doc/integration.rst)).
+- B0 by a scripted ECO round on each routed A0 level (`eco/`), with the A0 layout frozen as sign-off's frozen check reads it, and its changes within 4% and 2% ([runs/16](runs/16_b0_eco.rst), [runs/18](runs/18_release.rst)).
+- The project's own checks after sign-off, on A0 and on B0 (`make layout-checks`, `REV=b0`): four-state simulation, a scan shift through all 24 chains of the routed slice, utilization and scan targets, SLVT and hold buffer shares, clock insertion delay, flat timing, the flat IR drop of the whole slice split between the top's grid and each partition, SRAM power for IR, and the nested SRAM pins under the top's M4.W.3 markers. Each is also run on a damaged input and seen to fail. In run 18 all 22 passed on A0 and all 12 on B0.
+- The top's hold buffers within 8% of its cell area in both revisions (4.27% in A0, 4.98% in B0), since its hold repair takes the platform's delay cells ([runs/18](runs/18_release.rst)).
+- The hand-off views of both revisions (`make views`, run on run 18's build) and the integration guide ([doc/integration.rst](doc/integration.rst)).
 
 Open:
 
-- The top's ir items, in both revisions (3.82% on VDD and 4.30% on VSS against 1.2%, a fault of the sign-off command, `tool:` in `signoff/pending`): the top's static IR check attaches each partition's whole power to one node. In run 17 the voltage file has one row for `u_result`, at (196.36, 140.52) um, and its 62.9 mW leaves that node through the partition's M5 straps at that height, about 5.5 mA in each ([runs/17](runs/17_closure_rebuild.rst) quotes the lines). `make flat-ir` stands in, with every partition's cells, macros and grid in place: the whole slice drops 1.40% on each rail against 2%, the top's grid takes 1.16% on VDD and 1.17% on VSS from the feed points to `u_result`'s pins against its 1.2%, and no partition's own share is over 0.56% against 0.8%, in both revisions.
-- The top's drc item `rule/M4.W.3`, in both revisions (2,836 markers in each revision, a fault of the sign-off command, `tool:` in `signoff/pending`): the top's DRC draws the SRAMs nested in the partitions' GDS without their LEF pins, so the partitions' M4 via landings on the SRAM supply rails stand alone. `make nested-pins` stands in and shows every marker on such a rail; the partitions' own runs, which add the pins, pass drc.
-- B0's top takes 8.43% of its cell area in hold buffers, against the specification's 8%: A0's top already holds 7.32%, and the B0 round added 342 cells for B0's 10 ps of hold uncertainty. The own cell check fails on it; sign-off has no figure for it. Fewer hold buffers in A0's top is the next work.
+- The top's ir items, in both revisions (3.82% on VDD and 4.30% on VSS against 1.2%, a fault of the sign-off command, `tool:` in `signoff/pending`): the top's static IR check attaches each partition's whole power to one node. The voltage file has one row for `u_result`, at (196.36, 140.52) um, and its 62.9 mW leaves that node through the partition's M5 straps at that height, about 5.5 mA in each ([runs/17](runs/17_closure_rebuild.rst) quotes the lines; run 18 reads the same figures, and the check was tried again alone before it). `make flat-ir` stands in, with every partition's cells, macros and grid in place: the whole slice drops 1.40% on each rail against 2%, the top's grid takes 1.16% on VDD and 1.17% on VSS from the feed points to `u_result`'s pins against its 1.2%, and no partition's own share is over 0.56% against 0.8%, in both revisions.
+- The top's drc item `rule/M4.W.3`, in both revisions (2,836 markers in each revision in runs 17 and 18, a fault of the sign-off command, `tool:` in `signoff/pending`): the top's DRC draws the SRAMs nested in the partitions' GDS without their LEF pins, so the partitions' M4 via landings on the SRAM supply rails stand alone. `make nested-pins` stands in and shows every marker on such a rail; the partitions' own runs, which add the pins, pass drc.
 - R20 of the third design review (the result partition's verdict and scan pins are not held to the logic column): held there, the placement changed and global routing overflowed by 3 tracks, so the constraint was not kept.
 - The B0 sign-off configurations can't restate B0's 10 ps and 120 ps, since the locked limits already set A0's values and a configuration can only add to them; B0's constraints carry them, and the slack and electrical checks time those.
-- Weaknesses: the partitions' timing views are extracted for timing without coupling capacitance, and their insertion delays come out 10 to 12 ps below the routed figures, so the top's sign-off reads the partitions slightly fast and flat timing is the check of the boundary paths. The bank and the result partition route globally on a 15% cut, and the top too, where the platform keeps a quarter; detailed routing clears each with no marker. The sign-off's mutation check still lists the three proved mutants as survivors, since it does not read the proofs.
+- Weaknesses: the partitions' `.latency` files give the clock insertion delay with an ideal edge at the clock pin, about 11 ps below sign-off's figure, because the views are written without the driving cells; the Liberty views' clock-tree arcs take the real slew, and the integration guide says which to use. The bank and the result partition route globally on a 15% cut, and the top too, where the platform keeps a quarter; detailed routing clears each with no marker. The sign-off's mutation check still lists the three proved mutants as survivors, since it does not read the proofs.
 
 ## How to build and test
 
