@@ -10,9 +10,11 @@ Two revisions are delivered.
 A0 is the slice as built by the flow, and B0 is A0 after one ECO round on each routed A0 database, with 10 ps of hold uncertainty and 120 ps of data transition.
 The ECO keeps the outline, pins, power grid, clock tree and scan order, so the outline, pin map, supplies and scan chains below hold for both revisions, and the tables give A0 and B0 side by side wherever a figure differs.
 
-Figures come from run 17, which ran ``make signoff SIGNOFF_FLAGS=--record`` with 8 threads on a clean checkout of commit 7ff797a.
+This guide goes with release 1.0 of the slice.
+Its figures come from run 18, which ran ``make signoff SIGNOFF_FLAGS=--record`` with 8 threads on a clean clone of commit 7d692ad and an empty build folder, in 81 minutes.
 It routed and signed off every level of A0, then built B0 by the ECO round on each routed A0 level and signed it off, and then ran the project's own checks on both revisions.
-The file sizes and the read-back check in `Hand-off views`_ come from the hand-off run, ``make views REVISIONS=a0`` at commit f62cc30 on the A0 layouts of commit 7571696, which had a result partition 4.1 um wider than now and a top 4.08 um wider, and were not made again.
+The hand-off views, their sizes and the read-back check in `Hand-off views`_ come from ``make views`` at commit cef2fd4 on run 18's layouts, and the own checks' results from ``make layout-checks`` at the same commit on the same build.
+The commits between 7d692ad and cef2fd4 change only the own checks and the name of the make variable that selects the revision (``REV``).
 What you see at the ports and registers is specified in *Chinhoyi-PME ports and registers*, and the floorplan, clocking and budgets are derived in the *Chinhoyi-PME plan*.
 
 Outline
@@ -46,7 +48,7 @@ The abstract LEF of each level blocks every layer that the level uses over its w
 The partitions stand in one row from west to east, ``u_bank0``, ``u_bank1``, ``u_result``, ``u_bank2`` and ``u_bank3``, each 12.0 um above the south edge.
 The east banks are mirrored (MY), so that every bank's event pins face the result partition.
 The strips between the row and the die edges hold the top's own logic: ingress and the AXI4-Lite slave in the north strip, the verdict path and the scan ports in the south strip, and the two pass-through stages in the west and east strips.
-The outlines and origins are the same in the A0 and B0 layouts of run 17.
+The outlines and origins are the same in the A0 and B0 layouts of run 18, and unchanged from run 17.
 
 .. list-table::
    :header-rows: 1
@@ -80,7 +82,8 @@ Pin map
 -------
 
 The pins follow the data flow. Payload and AXI4-Lite enter on the north edge, the verdict and scan leave on the south edge, and the packet-buffer bus crosses from the west edge to the east edge.
-The table below and the supply table in `Supplies and IR drop`_ are generated from run 17's routed top by ``python3 flow/pin_map.py build/pme_top/final.def pins.csv --tables pins.rst``, which groups the pins by bus and edge.
+The table below and the supply table in `Supplies and IR drop`_ are generated from run 18's routed top by ``python3 flow/pin_map.py build/pme_top/final.def pins.csv --tables pins.rst``, which groups the pins by bus and edge.
+Both tables are unchanged from run 17, and B0's top gives the same tables and the same pin file.
 The position of every single pin is in ``LEVEL.pins.csv`` of the hand-off folder, which ``make views`` writes with the same script.
 A position is the pin's centre along its edge, counted from the west end of a north or south edge and from the south end of a west or east edge.
 
@@ -369,6 +372,7 @@ Most of the top's drop builds up along the M7 segments between the feed points, 
 
 The specification allows 2% static drop per rail, and the drops of the levels add, so the budget is shared out between them.
 At the typical corner's 0.70 V, 2% is 14 mV.
+The table gives run 18's figures.
 
 .. list-table::
    :header-rows: 1
@@ -383,7 +387,11 @@ At the typical corner's 0.70 V, 2% is 14 mV.
      - bank 0.47%, result partition 0.75%
    * - The top's grid, from the feed points to the partitions' straps (``make flat-ir``)
      - 1.2% (8.4 mV)
-     - 1.16% on ``VDD`` and 1.17% on ``VSS`` to the pins of ``u_result``, 0.14% to the banks
+     - 1.16% on ``VDD`` and 1.17% on ``VSS`` to the pins of ``u_result``, 0.14% to each bank's
+     - the same
+   * - Inside a partition, below its pins, with the partitions in place (``make flat-ir``)
+     - 0.8% (5.6 mV)
+     - at most 0.56% (a bank, on ``VDD``)
      - the same
    * - Whole slice, every partition's cells, macros and grid in place (``make flat-ir``)
      - 2% (14 mV)
@@ -391,7 +399,7 @@ At the typical corner's 0.70 V, 2% is 14 mV.
      - the same
 
 ``make flat-ir`` solves the whole slice with each partition's cells and macros where they are drawn, and then solves it again with the partition's layers below its M5 pins held ideal, which splits the drop at each partition into the top's grid and the partition's own share.
-It takes each level's power from that level's sign-off run, 154.4 mW in all for A0.
+It takes each level's power from that level's sign-off run, 154.0 mW in all for A0 and 154.1 mW for B0 in run 18.
 The sign-off's own IR check of the top puts each partition's whole power on one node at the instance's centre, which overstates the drop there.
 That item is open as a fault of the sign-off command, and ``make flat-ir`` stands in for it (see `Open items`_).
 
@@ -399,7 +407,7 @@ That item is open as a fault of the sign-off command, and ``make flat-ir`` stand
    :header-rows: 1
 
    * - Level
-     - Power in the sign-off's analysis of the testbench workload, A0
+     - Power in the sign-off's analysis of the testbench workload, run 18, A0
      - B0
    * - ``pme_bank``, each instance
      - 18.6 mW
@@ -408,11 +416,11 @@ That item is open as a fault of the sign-off command, and ``make flat-ir`` stand
      - 62.9 mW, 44 mW of it in its eight register files
      - 62.9 mW
    * - ``pme_top`` with its five partitions
-     - 154.4 mW
-     - 154.5 mW
+     - 154.0 mW
+     - 154.1 mW
 
 The SRAMs have typical timing and power views only, so every SRAM timing and power figure is an estimate.
-The specification assumes 2.0 mW for each ``fakeram_256x128`` and 0.9 mW for each ``fakeregfile_128x64``, and the kit's views give more (at least 2.82 mW and 5.51 mW in run 17, ``make macro-power``), so the power and IR figures above are on the safe side of that assumption.
+The specification assumes 2.0 mW for each ``fakeram_256x128`` and 0.9 mW for each ``fakeregfile_128x64``, and the kit's views give more (at least 2.82 mW and 5.51 mW in run 18, ``make macro-power``), so the power and IR figures above are on the safe side of that assumption.
 
 Clocks
 ------
@@ -469,49 +477,84 @@ The top's tree was built against the partitions' routed Liberty views, which are
      - 234.3
      -
      - 145.7
-   * - ``pme_bank``, Liberty view
+   * - ``pme_top``, ``core_clk``, routed
+     - 318.4
+     -
+     - 192.3
+     - 318.5
+     -
+     - 192.3
+   * - ``pme_top``, ``axi_clk``, routed
+     - 306.5
+     -
+     - 178.9
+     - 306.5
+     -
+     - 178.9
+   * - ``pme_top``, ``pb_clk``, routed
+     - 310.2
+     -
+     - 187.9
+     - 310.2
+     -
+     - 187.9
+   * - ``pme_bank``, ideal edge (``.latency``)
      - 212.4
      - 159.9
      - 130.4
      - 212.6
      - 160.0
      - 130.5
-   * - ``pme_result``, Liberty view
+   * - ``pme_result``, ideal edge (``.latency``)
      - 220.8
      - 168.8
      - 139.7
      - 220.8
      - 168.9
      - 139.7
-   * - ``pme_top``, ``core_clk``, routed
-     - 316.9
-     -
-     - 191.2
-     - 316.9
-     -
-     - 191.2
-   * - ``pme_top``, ``axi_clk``, routed
-     - 306.6
-     -
-     - 179.0
-     - 306.6
-     -
-     - 179.0
-   * - ``pme_top``, ``pb_clk``, routed
-     - 310.4
-     -
-     - 188.1
-     - 310.4
-     -
-     - 188.1
+   * - ``pme_top``, ``core_clk``, ideal edge (``.latency``)
+     - 304.9
+     - 229.0
+     - 186.4
+     - 305.0
+     - 229.0
+     - 186.4
 
-The routed figures are the mean register arrivals that the final stage of each level reports on its routed database (``build/LEVEL/final.log``, and ``build/LEVEL_b0/final.log`` for B0).
-The partitions lie 11.8 ps apart at SS in A0 and 11.6 ps in B0, within their 20 ps.
-The Liberty rows are the partitions' routed views that run 17 wrote for the top's A0 layout and B0 round, one corner a session, with the script that also writes the hand-off views.
-The B0 round keeps every clock net and its driver, so the top's trees arrive as in A0.
-Run 17 wrote no Liberty view of the top, so the top's Liberty figure is missing (see `Hand-off views`_).
+Every figure is a mean register arrival, taken midway between the early and the late arrival under the constraints' 5% derates.
+The routed rows are those that the final stage of each level reports on its routed database in run 18 (``build/LEVEL/final.log``, and ``build/LEVEL_b0/final.log`` for B0).
+The partitions came out of run 18 with the same figures as in run 17, and they lie 11.8 ps apart at SS in A0 and 11.6 ps in B0, within their 20 ps.
+The B0 round keeps every clock net and its driver, so the top's trees arrive as in A0, within 0.1 ps.
+The ideal-edge rows are the ``LEVEL_CORNER.latency`` files of the hand-off views (``make views`` at commit cef2fd4 on run 18's layouts), and the partitions' files are the same as those of the routed views that the top's layout read.
 
-The Liberty view of each level carries its insertion delay as clock tree path arcs, and ``LEVEL_CORNER.latency`` of the hand-off folder gives the mean at that corner.
+The views are written without the constraints' ``set_driving_cell`` lines, because the timing model would otherwise count the driver into every arc.
+The clock pin therefore sees an ideal edge in the session that writes the views, while the routed and sign-off figures are timed behind the constraints' ``BUFx4_ASAP7_75t_R``.
+The same session, run on run 18's bank at SS with each difference put back in turn, shows that the driving cell makes the gap and the extraction very little of it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``pme_bank`` at SS, session of the views
+     - Insertion delay, ps
+   * - As written, on its own extraction and an ideal edge
+     - 212.4
+   * - The flow's SPEF read in place of its own extraction
+     - 212.4
+   * - The sign-off's SS parasitics read in
+     - 213.5
+   * - The driving cell kept
+     - 222.5
+   * - The driving cell kept and the sign-off's SS parasitics read in
+     - 223.6, the sign-off's figure
+
+The extraction, which hands the timer no coupling capacitance, accounts for about 1 ps, and the ideal edge at the clock pin for the rest.
+
+The Liberty view carries the tree as clock-tree-path arcs of its clock pin (``min_clock_tree_path`` and ``max_clock_tree_path``), which are tables over the input transition.
+At SS the bank's max rise arc goes from 247.0 ps at 0 ps of transition to 275.0 ps at 179 ps.
+In your timing the timer takes the real transition at the pin from these tables, so the Liberty view needs no correction, and only the ``.latency`` file gives the ideal-edge figure.
+Time the slice with its Liberty view, or with its netlist and SPEF where the margin matters.
+When you balance your tree with the slice's ``core_clk`` pin as a sink, take ``pme_top_CORNER.latency`` and add the growth of the top's ``max_clock_tree_path`` arc from 0 ps to the transition that your tree delivers at the pin (at SS, about 5.8 ps at 20 ps and 10.8 ps at 40 ps).
+Do not use the sign-off's figure there (321.6 ps for the top at SS in run 18), because it includes the delay of the constraints' driving cell, which in your chip is part of your tree.
+
 The slice's port budgets count from the mean clock arrival at its own registers, which is the pin arrival plus the slice's insertion delay.
 Your registers that exchange data with the slice get the full budgets below when your tree clocks them at that same time, which you get by balancing the slice's clock pins with that latency as a sink of your tree.
 
@@ -650,8 +693,8 @@ In functional mode both are 0.
      - ``pb_clk``
      - 1,062
 
-The lengths are those that the stitching step of each level reports in run 17 (``build/LEVEL/scan_chains.txt``).
-The floorplan check traced the same chains on the B0 layouts of every level.
+The lengths are those that the stitching step of each level reports in run 18 (``build/LEVEL/scan_chains.txt``), unchanged from run 17.
+The scan shift of ``make layout-checks`` shifted through every chain at these lengths in the routed netlists of both revisions, and the floorplan check traced the same chains on the B0 layouts of every level.
 A load takes the longest chain's length times 10 ns, 1,468 × 10 ns = 14.7 us, and the ``pb_clk`` chain can't be split, since that clock has one chain.
 Each chain's scan input and output are ports of the slice, and ``scan_en`` reaches every partition.
 The budgets of the scan ports are in `Port budgets`_.
@@ -686,7 +729,7 @@ The top's Liberty and LEF views are made with its partitions' hand-off views of 
    * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
      - Timing model at SS, TT and FF, one corner a session, on extracted wires of the ``func`` constraints without their driving cells
    * - ``LEVEL_ss.latency`` and the same for TT and FF
-     - Mean clock insertion delay of ``core_clk`` at that corner, in ps, as the model carries it
+     - Mean register arrival of ``core_clk`` behind an ideal edge at the clock pin, in ps (see `Clocks`_)
    * - ``LEVEL.v``
      - Routed netlist without power pins and without fill and tap cells
    * - ``LEVEL.spef``
@@ -710,49 +753,82 @@ They keep the driving cells and loads, set every clock as propagated, and give e
 B0 takes the constraints ``constraints/LEVEL.b0.func.sdc`` and ``constraints/LEVEL.b0.shift.sdc``.
 Times are in ps and capacitances in fF, as in the kit's Liberty views.
 
-Run 17 did not run ``make views``, which ``make signoff`` leaves out.
-The sizes below are therefore those of the hand-off run, A0 alone, on the wider layouts of commit 7571696, and those of the current layouts were not measured.
-That run wrote 435 MB in all, in 62 s with 4 threads and 0.73 GB in its largest process.
+The sizes below are those that ``make views`` wrote at commit cef2fd4 on run 18's layouts, in 1 min 33 s for both revisions.
+The files came to 411.1 MB for A0 and 410.4 MB for B0 (``du -sh`` gives 393M and 392M for the two folders), where MB and kB are 10\ :sup:`6` and 10\ :sup:`3` bytes.
+B0's Liberty tables end at B0's 120 ps transition limit instead of 180 ps, so its Liberty files are smaller.
 
 .. list-table::
    :header-rows: 1
 
-   * - File
+   * - File, A0 / B0
      - ``pme_bank``
      - ``pme_result``
      - ``pme_top``
-   * - GDS
-     - 60.2 MB
-     - 36.0 MB
-     - 176.7 MB
-   * - LEF
-     - 26.6 kB
-     - 57.7 kB
-     - 232.8 kB
-   * - Liberty, SS / TT / FF
-     - 0.47 / 0.47 / 0.48 MB
-     - 1.06 / 1.05 / 1.10 MB
-     - 3.70 / 3.62 / 3.60 MB
-   * - Netlist
-     - 4.25 MB
-     - 2.57 MB
-     - 1.69 MB
-   * - SPEF
-     - 58.0 MB
-     - 36.4 MB
-     - 41.8 MB
-   * - SDC, ``func`` / ``shift``
-     - 70.8 / 70.9 kB
-     - 160.7 / 161.0 kB
-     - 595.4 / 596.6 kB
-   * - Pin map
-     - 6.9 kB
-     - 15.7 kB
-     - 62.2 kB
+   * - GDS, MB
+     - 58.3 / 58.4
+     - 34.2 / 34.3
+     - 170.1 / 170.4
+   * - LEF, kB
+     - 26.6 / 26.6
+     - 57.5 / 57.5
+     - 232.4 / 232.4
+   * - Liberty SS, MB
+     - 0.47 / 0.42
+     - 1.09 / 0.97
+     - 3.93 / 3.69
+   * - Liberty TT, MB
+     - 0.47 / 0.41
+     - 1.08 / 0.96
+     - 3.84 / 3.61
+   * - Liberty FF, MB
+     - 0.48 / 0.43
+     - 1.11 / 1.00
+     - 3.82 / 3.60
+   * - Netlist, MB
+     - 4.24 / 4.25
+     - 2.63 / 2.63
+     - 1.56 / 1.58
+   * - SPEF, MB
+     - 54.5 / 54.6
+     - 39.4 / 39.4
+     - 27.7 / 27.8
+   * - SDC ``func``, kB
+     - 70.8 / 70.8
+     - 160.7 / 160.7
+     - 596.7 / 596.7
+   * - SDC ``shift``, kB
+     - 70.9 / 70.9
+     - 161.0 / 161.0
+     - 597.9 / 597.9
+   * - Pin map, kB
+     - 6.9 / 6.9
+     - 15.7 / 15.7
+     - 62.2 / 62.2
 
-In the hand-off run, the partitions' LEF and Liberty files were the same, byte for byte, as the routed partition views that the top's layout and sign-off read.
-The bank's and the top's sets were read back into the open timer (OpenSTA) with the kit's SS views, and the top's with the partitions' SS Liberty views.
-Neither was repeated on run 17's layouts.
+The partitions' LEF and Liberty files in ``build/views/a0/`` are the same, byte for byte, as the routed partition views that the top's layout read (``build/pme_bank/views/`` and ``build/pme_result/views/``), and those in ``build/views/b0/`` as the views in ``build/pme_bank_b0/views/`` and ``build/pme_result_b0/views/``.
+
+The A0 sets of the bank and the top from that ``make views`` were read back into the open timer, OpenSTA's ``sta`` (version 3.1.0), all from the same ``build/views/a0/`` folder.
+The script below was run as ``sta -no_init -no_splash -exit read_back.tcl``, once for each level.
+It reads the kit's SS Liberty files (every file of ``SS_LIBS`` in the Makefile, and ``fakeram_256x128.lib`` and ``fakeregfile_128x64.lib`` from the same folder), and for the top also the partitions' SS Liberty views.
+
+.. code-block:: tcl
+
+   # for each file of SS_LIBS, fakeram_256x128.lib and fakeregfile_128x64.lib
+   read_liberty $file
+   # the top only
+   read_liberty build/views/a0/pme_bank/pme_bank_ss.lib
+   read_liberty build/views/a0/pme_result/pme_result_ss.lib
+
+   read_verilog build/views/a0/$level/$level.v
+   link_design $level
+   read_spef build/views/a0/$level/$level.spef
+   read_sdc build/views/a0/$level/$level.func.sdc
+
+   report_worst_slack -max -digits 1
+   report_worst_slack -min -digits 1
+   report_parasitic_annotation -report_unannotated
+
+The bank took 32 s and 0.69 GB, and the top 13 s and 0.45 GB.
 
 .. list-table::
    :header-rows: 1
@@ -761,25 +837,35 @@ Neither was repeated on run 17's layouts.
      - Setup slack at SS
      - Hold slack at SS
      - Drivers without parasitics
+     - Warnings
    * - ``pme_bank``
-     - +40.7 ps
-     - +29.3 ps
-     - 3, full-adder outputs that drive nothing
+     - +22.0 ps
+     - +32.8 ps
+     - 9, six ``INVx1`` and three full-adder carry outputs that drive nothing
+     - none from the design
    * - ``pme_top``
-     - +45.7 ps
-     - +31.0 ps
+     - +66.8 ps
+     - +32.7 ps
      - 5, the port buffers of the unread inputs ``axi_wstrb`` and ``scan_mode``
+     - the ``axi_clk`` pin has no path from ``core_clk``
 
 Every net with a load has its parasitics.
-The only warning is that the ``axi_clk`` pin has no path from ``core_clk``, which is expected, because the divider stands outside the slice.
-The Liberty views of every level are built on the layout tool's extraction for timing, which hands the timer no coupling capacitance (none in the bank's session of the hand-off run, against 385,837 couplings in its SPEF).
-Their clock insertion delays therefore come out 10 to 14 ps below the routed figures at SS in run 17 (see `Clocks`_), and their arcs are slightly fast.
+The ``axi_clk`` warning is expected, because the divider stands outside the slice.
+Apart from it, the timer only warns 30 times about the kit's three ``SIMPLE`` Liberty files, which have timing groups on output pins.
+
+The top's slacks lie within 1 ps of its sign-off at SS in run 18 (+65.9 ps and +32.5 ps).
+The bank's setup slack is 8.1 ps below its sign-off's +30.1 ps, on the same path from ``bc_valid``.
+The written SDC fixes the reference pin of the bank's port budgets, a register clock pin at the mean arrival, as the session that writes the views found it (``u_prefix_array.hit[104]$_SDFF_PP0_/CLK``).
+That pin arrives 10.1 ps later at SS than the sign-off's choice, ``u_compare.slot0[138]$_DFFE_PP_/CLK``, and against the sign-off's pin the read-back gives +32.0 ps.
+The reference pins in the top's written SDC arrive within 3.7 ps of the sign-off's.
 
 Open items
 ----------
 
-Neither revision is signed off.
-In run 17 both partitions give SIGNOFF PASS in A0 and in B0, and the top stands at SIGNOFF OPEN in both revisions, on its IR and DRC checks alone.
+Release 1.0 delivers A0 and B0 from run 18, and neither revision is signed off in full at the top.
+In run 18 the bank and the result partition give SIGNOFF PASS in A0 and in B0.
+The top stands at SIGNOFF OPEN in both revisions, on its ir and drc checks alone, which are faults of the sign-off command and are listed in ``signoff/pending`` with reasons that begin with ``tool:``.
+``make flat-ir`` stands in for the ir check and ``make nested-pins`` for the drc check, and both pass on A0 and B0.
 
 .. list-table::
    :header-rows: 1
@@ -794,18 +880,22 @@ In run 17 both partitions give SIGNOFF PASS in A0 and in B0, and the top stands 
      - SIGNOFF PASS, setup +34.9 ps, hold +12.7 ps
      - SIGNOFF PASS, setup +34.8 ps, hold +7.7 ps, 0.35% added or resized, 0.014% moved
    * - ``pme_top``
-     - SIGNOFF OPEN (ir, drc), setup +64.9 ps, hold +6.9 ps
-     - SIGNOFF OPEN (ir, drc), setup +64.9 ps, hold +10.8 ps, 2.41% added or resized, 0.006% moved
+     - SIGNOFF OPEN (ir, drc), setup +65.9 ps, hold +7.9 ps
+     - SIGNOFF OPEN (ir, drc), setup +65.9 ps, hold +11.3 ps, 1.72% added or resized, none moved
 
 The slacks are the sign-off's worst in ``func``, each revision with its own hold uncertainty (5 ps in A0, 10 ps in B0).
 The B0 runs also passed the frozen check, which holds the ECO to at most 4% of the instances added or resized and 2% moved.
+The top's B0 round added 276 cells and resized one, and its worst data transition at SS is 82.9 ps against B0's 120 ps.
+
+Hold buffers take 4.27% of the top's cell area in A0 (1,273 cells, 91.7 um²) and 4.98% in B0 (1,548 cells, 107.7 um²), against the specification's limit of under 8%.
+Since run 18 the top's hold repair may use the kit's delay cells ``HB1xp67`` to ``HB4xp67`` (RVT), which the flow bars elsewhere, and the top contains 1,266 of them in A0 and 1,541 in B0.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Revision
-     - Figure
+     - Figure in run 18
      - Cause, and what stands in
    * - The top's static IR drop in the sign-off
      - A0 and B0
@@ -815,15 +905,10 @@ The B0 runs also passed the frozen check, which holds the ECO to at most 4% of t
      - A0 and B0
      - 2,836 markers
      - The top's DRC draws the SRAMs nested in the partitions' GDS without their LEF pins, so the partitions' via landings on the SRAM supply rails stand alone, a fault of the command. ``make nested-pins`` stands in, and it finds every one of the 2,836 markers on an SRAM supply pin in both revisions. The partitions' own DRC passes in both revisions
-   * - Hold buffers of the top
-     - B0
-     - 8.43% of the cell area (2,143 buffers, 187.2 um²) against under 8%
-     - The top's B0 round added 342 hold buffers to the 1,801 of A0 (7.32%). The sign-off has no hold buffer target, so only the project's cell check shows the miss
-   * - Liberty views without coupling capacitance
+   * - Timing views extracted without coupling capacitance
      - A0 and B0
-     - insertion delay 10 to 14 ps below the routed figure at SS
-     - The netlist and SPEF carry the couplings, so time the slice from them where the margin matters
+     - about 1 ps of the bank's insertion delay at SS
+     - The session that writes the Liberty views hands the timer no couplings (none in the bank's SS session, against 350,086 in its SPEF). The netlist and SPEF carry them, so time the slice from those where the margin matters
 
-The project's own checks passed on A0 (22 of 22 steps, the self-tests included) and on B0 apart from the top's hold buffers (11 of 12).
-They cover the scan shift through all 24 chains of the routed slice, flat timing across the levels, the floorplan and cell targets of every level, the partitions' clock insertion delays, the SRAM power, the nested SRAM pins and the flat IR drop.
-
+``make layout-checks`` at commit cef2fd4 on run 18's build passed 22 of 22 steps on A0, the self-tests included, and ``make REV=b0 layout-checks`` passed 12 of 12 on B0.
+Their steps are the scan shift through all 24 chains of the routed slice, flat timing across the levels, the floorplan and cell targets of every level, the partitions' clock insertion delays, the SRAM power, the nested SRAM pins and the flat IR drop.
