@@ -857,6 +857,8 @@ The top's slacks lie within 1 ps of its sign-off at SS in run 18 (+65.9 ps and +
 The bank's setup slack is 8.1 ps below its sign-off's +30.1 ps, on the same path from ``bc_valid``.
 The written SDC fixes the reference pin of the bank's port budgets, a register clock pin at the mean arrival, as the session that writes the views found it (``u_prefix_array.hit[104]$_SDFF_PP0_/CLK``).
 That pin arrives 10.1 ps later at SS than the sign-off's choice, ``u_compare.slot0[138]$_DFFE_PP_/CLK``, and against the sign-off's pin the read-back gives +32.0 ps.
+The pin is the register nearest the mean arrival in the layout tool's timer, and timers differ by a few picoseconds for each register. OpenSTA, on the hand-off netlist and SPEF without derates, puts ``hit[104]`` 4.5 ps after the mean of the bank's registers at SS and ``slot0[138]`` 1.3 ps before it.
+Where your budgets must match the sign-off's, time the bank against ``u_compare.slot0[138]$_DFFE_PP_/CLK``.
 The reference pins in the top's written SDC arrive within 3.7 ps of the sign-off's.
 
 Open items

@@ -60,7 +60,7 @@ Open:
 - The top's drc item `rule/M4.W.3`, in both revisions (2,836 markers in each revision in runs 17 and 18, a fault of the sign-off command, `tool:` in `signoff/pending`): the top's DRC draws the SRAMs nested in the partitions' GDS without their LEF pins, so the partitions' M4 via landings on the SRAM supply rails stand alone. `make nested-pins` stands in and shows every marker on such a rail; the partitions' own runs, which add the pins, pass drc.
 - R20 of the third design review (the result partition's verdict and scan pins are not held to the logic column): held there, the placement changed and global routing overflowed by 3 tracks, so the constraint was not kept.
 - The B0 sign-off configurations can't restate B0's 10 ps and 120 ps, since the locked limits already set A0's values and a configuration can only add to them; B0's constraints carry them, and the slack and electrical checks time those.
-- Weaknesses: the partitions' `.latency` files give the clock insertion delay with an ideal edge at the clock pin, about 11 ps below sign-off's figure, because the views are written without the driving cells; the Liberty views' clock-tree arcs take the real slew, and the integration guide says which to use. The bank and the result partition route globally on a 15% cut, and the top too, where the platform keeps a quarter; detailed routing clears each with no marker. The sign-off's mutation check still lists the three proved mutants as survivors, since it does not read the proofs.
+- Weaknesses: the partitions' `.latency` files give the clock insertion delay with an ideal edge at the clock pin, about 11 ps below sign-off's figure, because the views are written without the driving cells; the Liberty views' clock-tree arcs take the real slew, and the integration guide says which to use. The hand-off SDC of the bank fixes its port budgets to the register that the layout tool's timer found nearest the mean clock arrival, which arrives 10.1 ps after the sign-off's choice, so read back in OpenSTA the bank's setup is +22.0 ps where sign-off gives +30.1 ps. The bank and the result partition route globally on a 15% cut, and the top too, where the platform keeps a quarter; detailed routing clears each with no marker. The sign-off's mutation check still lists the three proved mutants as survivors, since it does not read the proofs.
 
 ## How to build and test
 
