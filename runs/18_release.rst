@@ -169,6 +169,8 @@ After the run
 Commits after 7d692ad move the own checks' DEF parsing into one reader (``checks/def_places.py``) and name the revision one way (``REV``, a0 or b0) in the own checks, the hand-off views and the ECO's build folder.
 On this run's build at commit cef2fd4, ``make layout-checks`` passed 22 of 22 and ``make REV=b0 layout-checks`` 12 of 12 again, with the same figures.
 ``make views`` then wrote the hand-off views of both revisions in 1 minute 33 seconds, 393 MB for A0 and 392 MB for B0, and ``make path-excerpts`` and ``make readme-picture`` wrote ``runs/signoff/paths.txt`` and the README's picture.
+``signoff run --release``, which allows nothing open, then gave SIGNOFF PASS for the bank and the result partition in A0 and in B0 on this run's build (29 and 30 checks passed).
+It was not run at the top, whose ir and drc rows are open.
 
 The gap between the partitions' view latencies and sign-off's clock latency, which run 17 put down to extraction without coupling capacitance, was measured again on the bank at SS in the view session.
 The session gives 212.4 ps as the views are written, 213.5 ps with sign-off's parasitics read in, 222.5 ps with the SDC's driving cell on the clock port kept, and 223.6 ps with both, which is sign-off's figure.

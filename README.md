@@ -15,7 +15,7 @@ Its layouts and figures come from run 18, one `make signoff SIGNOFF_FLAGS=--reco
 The commits after 7d692ad change only the own checks' code, the make variable that names the revision and the documents; at commit cef2fd4 the own checks passed again on run 18's build with the same figures, and `make views` wrote the hand-off views of both revisions.
 
 The release is **not signed off in full**.
-The bank and the result partition give SIGNOFF PASS in A0 and in B0.
+The bank and the result partition give SIGNOFF PASS in A0 and in B0, also under the release bars (`signoff run --release`, which allows nothing open).
 The top gives SIGNOFF OPEN in both revisions: every check passes but ir and drc, which are faults of the sign-off command, kept as `tool:` rows in `signoff/pending` with `make flat-ir` and `make nested-pins` standing in ([runs/signoff/pme_top.txt](runs/signoff/pme_top.txt), [pme_top_b0.txt](runs/signoff/pme_top_b0.txt)).
 Every other target of the specification is met in both revisions, B0's 10 ps of hold uncertainty and 120 ps of transition included.
 Global routing ends with no overflow at every level, and detailed routing with no marker.
