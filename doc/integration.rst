@@ -865,7 +865,7 @@ Open items
 ----------
 
 Release 1.0 delivers A0 and B0 from run 18, and neither revision is signed off in full at the top.
-In run 18 the bank and the result partition give SIGNOFF PASS in A0 and in B0.
+In run 18 the bank and the result partition give SIGNOFF PASS in A0 and in B0, also under the sign-off's release bars, which allow nothing open.
 The top stands at SIGNOFF OPEN in both revisions, on its ir and drc checks alone, which are faults of the sign-off command and are listed in ``signoff/pending`` with reasons that begin with ``tool:``.
 ``make flat-ir`` stands in for the ir check and ``make nested-pins`` for the drc check, and both pass on A0 and B0.
 
