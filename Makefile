@@ -336,7 +336,6 @@ four-state-selftest:
 	  echo "four-state: the damaged copy did not get as far as the check"; tail -3 build/four_state/unreset.log; exit 1; \
 	fi
 
-
 # Scan shift simulation through every chain of a placed level
 SCAN_DIR = build/scan$(REV_SUFFIX)
 SCAN_STAGE ?= 6_detail_place
