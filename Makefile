@@ -610,3 +610,4 @@ synth-$(1) floorplan-$(1) place-$(1) picture-$(1) abstract-$(1) route-$(1) gds-$
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
 include eco/eco.mk
+include eco/c0.mk
