@@ -583,8 +583,8 @@ all:
 	$(MAKE) LEVEL=pme_result place picture
 	$(MAKE) LEVEL=pme_top place picture
 
-# Every level of A0 and then of B0 routed, streamed and signed off, the partitions first, then the
-# own checks; a failing level does not stop the next, and the exit status tells of all
+# Every level of A0 and then of B0 routed, streamed and signed off, the partitions first, then
+# C0's top, then the own checks; a failing level does not stop the next, and the exit status tells of all
 SIGNOFF_OUT = build/signoff
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_FLAGS =
@@ -598,8 +598,10 @@ signoff:
 	$(MAKE) LEVEL=pme_top PARTITION_VIEWS=routed-views route gds feed-points && \
 	signoff run signoff/pme_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pme_top || status=1; \
 	$(MAKE) b0-signoff || status=1; \
+	$(MAKE) c0-signoff || status=1; \
 	$(MAKE) layout-checks || status=1; \
 	$(MAKE) REV=b0 layout-checks || status=1; \
+	$(MAKE) REV=c0 layout-checks || status=1; \
 	exit $$status
 
 # Targets by level name

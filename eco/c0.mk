@@ -17,3 +17,56 @@ $(C0_SRC)/patched: $(C0_SRC)/patched.stamp
 
 .PHONY: c0-sources
 c0-sources: $(C0_SRC)/patched
+
+# Synthesis of the patched top, with A0's settings
+C0_BUILD   = build/pme_top_c0
+C0_SOURCES = $(call design_files,designs/pme_top_c0.json)
+
+.PHONY: c0-synth
+c0-synth: $(C0_SRC)/patched
+	$(MAKE) MAKEOVERRIDES= THREADS=$(THREADS) LEVEL=pme_top BUILD=$(C0_BUILD) SOURCES="$(C0_SOURCES)" $(C0_BUILD)/synth.v
+
+# The change on the routed B0 top, with B0's constraints and partitions
+C0_FROM     = build/pme_top_b0
+C0_SDC_FUNC = constraints/pme_top.b0.func.sdc
+# Time the B0 layout on the wires of its sign-off run, or on the flow's own extraction
+b0_spef = $(firstword $(wildcard build/signoff/pme_top_b0/parasitics/$(1).spef) $(C0_FROM)/final.spef)
+C0_SPEF = ECO_SPEF_SS=$(call b0_spef,SS) ECO_SPEF_FF=$(call b0_spef,FF)
+C0_SETTINGS = $(B0_SETTINGS)
+
+$(C0_BUILD)/eco.stamp: FORCE
+	@test -f $(C0_FROM)/final.odb || { echo "c0: FAIL, no $(C0_FROM)/final.odb: build B0 first (make b0-all)"; exit 1; }
+	$(call stamp,$(C0_FROM)/final.odb $(call b0_spef,SS) $(call b0_spef,FF) eco/c0.tcl flow/open.tcl flow/checks.tcl \
+	  $(C0_SDC_FUNC) $(B0_VIEW_LEFS) $(B0_VIEW_LIBS),$(C0_SETTINGS))
+
+$(C0_BUILD)/9_drt.odb: $(C0_BUILD)/eco.stamp
+	@echo "c0: change on the B0 top"
+	FROM=final BUILD_DIR=$(C0_FROM) ECO_DIR=$(C0_BUILD) SDC_FUNC=$(C0_SDC_FUNC) CORNERS="SS FF" $(C0_SPEF) \
+	$(C0_SETTINGS) $(pnr) eco/c0.tcl 2>&1 | tee $(C0_BUILD)/eco.log
+
+# Fill, final views and reports, as B0 writes them
+$(C0_BUILD)/final.odb: $(C0_BUILD)/9_drt.odb flow/final.tcl
+	@echo "c0: final"
+	STAGE=final BUILD_DIR=$(C0_BUILD) SDC_FUNC=$(C0_SDC_FUNC) CORNERS="SS FF" \
+	$(C0_SETTINGS) $(pnr) flow/final.tcl 2>&1 | tee $(C0_BUILD)/final.log
+
+$(C0_BUILD)/blocks.stamp: FORCE
+	$(call stamp,$(B0_BLOCK_GDS),)
+
+$(C0_BUILD)/final.gds: $(C0_BUILD)/final.odb flow/gds.py $(C0_BUILD)/blocks.stamp
+	@echo "c0: GDS"
+	KLAYOUT_TECH=$(KLAYOUT_TECH) DEF_FILE=$(C0_BUILD)/final.def GDS_FILE=$@ GDS_FILES="$(CELL_GDS) $(B0_BLOCK_GDS)" \
+	  $(B0_MACROS) klayout -zz -r flow/gds.py 2>&1 | tee $(C0_BUILD)/gds.log
+
+# The top of C0, from the patched sources to its GDS
+.PHONY: c0 c0-layout
+c0: c0-synth
+	$(MAKE) MAKEOVERRIDES= THREADS=$(THREADS) LEVEL=pme_top c0-layout
+
+c0-layout: $(C0_BUILD)/final.gds
+
+# C0's top signed off after B0's
+.PHONY: c0-signoff
+c0-signoff:
+	$(MAKE) c0
+	signoff run signoff/pme_top_c0.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pme_top_c0
