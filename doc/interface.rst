@@ -214,8 +214,9 @@ The port is an AXI4-Lite slave on ``axi_clk`` with a 20-bit byte address and 32-
 It serves one access at a time.
 A write is accepted when its address and data are both valid, in one cycle; ``axi_wstrb`` is ignored and every write writes all 32 bits.
 When a write and a read arrive together, the write is served first.
-Every response is OKAY.
-Addresses must be word aligned; an access with address bits 1:0 not zero has an undefined result. Aligned addresses that no register uses read as zero, and writes to them are dropped.
+In A0 and B0 every response is OKAY.
+Addresses must be word aligned; in A0 and B0 an access with address bits 1:0 not zero has an undefined result. Aligned addresses that no register uses read as zero, and writes to them are dropped.
+Revision C0 answers some accesses with an error, as the table below gives.
 
 .. list-table::
    :header-rows: 1
@@ -241,6 +242,27 @@ Addresses must be word aligned; an access with address bits 1:0 not zero has an 
      - Read data
 
 An access returns its response at most 40 ``axi_clk`` cycles after its address is accepted, whatever the traffic.
+
+.. list-table:: Responses of revision C0
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Access
+     - Response
+     - Effect
+   * - Address in the unused region, 0x60000 to 0xFFFFF
+     - DECERR (``2'b11``)
+     - No register, table or counter changes, and a read returns zero
+   * - Address bits 1:0 not zero, in a used region
+     - SLVERR (``2'b10``)
+     - No register, table or counter changes, and a read returns zero
+   * - Every other access
+     - OKAY (``2'b00``)
+     - As in B0, so an aligned offset that no register uses reads as zero and a write to a read-only register is dropped
+
+A misaligned read of the identification register (0x50001 to 0x50003) therefore returns zero in C0, where B0 returns the identification value.
+Handshakes, the order of accesses and the 40-cycle bound are the same in every revision, and an error access takes no longer than an OKAY access to the same region.
+``axi_bresp`` and ``axi_rresp`` are valid only while ``axi_bvalid`` or ``axi_rvalid`` is high.
 
 Register map
 ------------

@@ -49,18 +49,64 @@ foreach bit {0 1 16 17 18 19} {
   set address_n($bit) [address_net $bit]
 }
 
-# Note the bridge's loads of the region bits
-# The scan path from each register to the next stays on the register itself.
+# Name the registers that a cell's output reaches through logic
+proc registers_reached {inst} {
+  set reached {}
+  set seen [dict create [$inst getName] 1]
+  set front [list $inst]
+  while {[llength $front]} {
+    set next {}
+    foreach cell $front {
+      foreach term [$cell getITerms] {
+        if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+        foreach sink [[$term getNet] getITerms] {
+          if {[$sink isOutputSignal]} continue
+          set other [$sink getInst]
+          if {[dict exists $seen [$other getName]]} continue
+          dict set seen [$other getName] 1
+          set master [$other getMaster]
+          if {[$master isBlock] || [$master isSequential]} {
+            lappend reached [$other getName]
+          } else {
+            lappend next $other
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $reached
+}
+
+# Note the bridge's loads of the region bits, with their polarity
+# The same register outputs also hold the slave's own address and feed the scan
+# chain, so only loads whose logic ends at bridge registers move. An inverter or
+# buffer that serves both is followed to its own loads.
 foreach bit {16 17 18 19} {
   set region_loads($bit) {}
-  foreach term [$address_n($bit) getITerms] {
-    if {[$term isOutputSignal] || [[$term getMTerm] getName] eq "SI"} continue
-    if {[regexp {^BUF|^HB} [[[$term getInst] getMaster] getName]]} {
-      error "c0: [[$term getInst] getName] buffers region bit $bit"
+  set kept 0
+  set front [list $address_n($bit) 1]
+  while {[llength $front]} {
+    set front [lassign $front net inverted]
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      set inst [$term getInst]
+      set master [$inst getMaster]
+      set reached [expr {[$master isSequential] ? [list [$inst getName]] : [registers_reached $inst]}]
+      set bridge [lsearch -all -inline -glob $reached u_bridge.*]
+      if {![llength $bridge]} {
+        incr kept
+      } elseif {[llength $bridge] == [llength $reached]} {
+        lappend region_loads($bit) [list $term $inverted]
+      } elseif {[regexp {^(INV|BUF)} [$master getName] kind]} {
+        set output [lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
+        lappend front [$output getNet] [expr {$kind eq "INV" ? !$inverted : $inverted}]
+      } else {
+        error "c0: [$inst getName] feeds the bridge and other registers from region bit $bit"
+      }
     }
-    lappend region_loads($bit) $term
   }
-  puts "c0: region bit $bit has [llength $region_loads($bit)] loads in the bridge"
+  puts "c0: region bit $bit has [llength $region_loads($bit)] loads in the bridge and $kept elsewhere"
 }
 
 # Find the response ports' buffers
@@ -75,9 +121,10 @@ proc port_buffer_input {port} {
 }
 
 # Add a cell, and a net on its output
+# Netlist readers refuse a net with the name of a cell, so the net takes a suffix.
 proc add_cell {master name output inputs} {
   set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_out]
   [$inst findITerm $output] connect $net
   foreach {pin driver} $inputs {
     [$inst findITerm $pin] connect $driver
@@ -114,13 +161,18 @@ foreach {port net} [list axi_bresp\[0\] $unused axi_rresp\[0\] $unused axi_bresp
 }
 
 # Force the bridge's region to 0xF on a misaligned access
-# The registers drive the complement, so each region bit's complement is
-# gated with the complement of misaligned.
+# The registers drive the complement, so a load of the complement takes the
+# complement of the address bit gated with aligned, and a load of the true bit
+# takes its inverse.
 foreach bit {16 17 18 19} {
-  set region_n [add_cell AND2x2_ASAP7_75t_R c0_region$bit Y [list A $address_n($bit) B $aligned]]
-  foreach term $region_loads($bit) {
+  set region(1) [add_cell AND2x2_ASAP7_75t_R c0_region${bit}_n Y [list A $address_n($bit) B $aligned]]
+  if {[llength [lsearch -all -index 1 $region_loads($bit) 0]]} {
+    set region(0) [add_cell NAND2x1_ASAP7_75t_R c0_region$bit Y [list A $address_n($bit) B $aligned]]
+  }
+  foreach load $region_loads($bit) {
+    lassign $load term inverted
     $term disconnect
-    $term connect $region_n
+    $term connect $region($inverted)
   }
 }
 

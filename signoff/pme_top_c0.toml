@@ -63,23 +63,13 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 # C0 adds the response decode and the bridge's region gate on the routed B0 top.
-# The tie cell of axi_bresp and axi_rresp loses its loads and is removed, and the
-# new cells stand where fill stood (eco/c0.tcl writes both lists to reports/eco/changes.tsv).
+# The tie cell of axi_bresp and axi_rresp loses its loads and is removed. The fill
+# that the added cells replace is not counted as placement (reports/eco/changes.tsv lists it).
 [frozen]
 start = "build/pme_top_b0/final.def"
 keep = ["outline", "pins", "pin_order", "ports", "clock_tree", "placement"]
-except = [
-  "_06280_",
-  "FILLER_1014_3628", "FILLER_1014_3630", "FILLER_1014_3632",
-  "FILLER_1019_3621", "FILLER_1019_3623", "FILLER_1019_3652", "FILLER_1019_3654",
-  "FILLER_1019_3660", "FILLER_1019_3662", "FILLER_1019_3664",
-  "FILLER_1020_3599", "FILLER_1020_3601", "FILLER_1020_3645", "FILLER_1020_3647", "FILLER_1020_3649",
-  "FILLER_1020_3720", "FILLER_1020_3722", "FILLER_1020_3724", "FILLER_1020_3726", "FILLER_1020_3728",
-  "FILLER_1021_3625", "FILLER_1021_3627", "FILLER_1021_3629",
-  "FILLER_1025_3583", "FILLER_1025_3585", "FILLER_1025_3587",
-  "FILLER_1032_3567", "FILLER_1032_3569", "FILLER_1032_3571",
-]
-reason = "_06280_ is the tie cell of the response ports, which the decode now drives; the fill cells stood where the added cells are placed"
+except = ["_06280_"]
+reason = "_06280_ is the tie cell of the response ports, which the decode now drives"
 
 # Added, resized and removed at most 1% of the B0 top's cells
 [[goal]]
