@@ -17,13 +17,17 @@ LEVEL ?= pme_bank
 BUILD ?= build/$(LEVEL)
 
 # Revisions: A0 from the flow in build/LEVEL, B0 from the ECO round on each
-# routed A0 level in build/LEVEL_b0
+# routed A0 level in build/LEVEL_b0, and C0 from a functional ECO on the routed
+# B0 top in build/pme_top_c0, which keeps B0's partitions and constraints
 REVISIONS = a0 b0
 REV = a0
 rev_suffix = $(if $(filter-out a0,$(1)),_$(1))
-rev_build = build/$(1)$(call rev_suffix,$(2))
+level_folder = $(1)$(call rev_suffix,$(if $(filter c0,$(2)),$(if $(filter pme_top,$(1)),c0,b0),$(2)))
+rev_build = build/$(call level_folder,$(1),$(2))
 REV_SUFFIX = $(call rev_suffix,$(REV))
-REV_SDC = $(subst _,.,$(REV_SUFFIX))
+REV_SDC = $(subst _,.,$(call rev_suffix,$(if $(filter c0,$(REV)),b0,$(REV))))
+# Each level and its folder in the revision, as pairs for the check scripts
+REV_FOLDERS = $(foreach level,$(LEVELS),$(level) $(call level_folder,$(level),$(REV)))
 
 # Kit
 FLOW_HOME    ?= /opt/orfs/flow
@@ -355,7 +359,7 @@ $(SCAN_DIR)/cells.v: $(SS_LIBS)
 	yosys -q -p "$(foreach lib,$(notdir $(SS_LIBS:.gz=)),read_liberty -ignore_miss_func $(SCAN_DIR)/lib/$(lib);) write_verilog -noattr $@"
 
 scan-shift: $(SCAN_DIR)/cells.v
-	$(if $(SCAN_PARTS),$(foreach part,pme_bank pme_result,$(MAKE) MAKEOVERRIDES= LEVEL=$(part) BUILD=build/$(part)$(REV_SUFFIX) REV=$(REV) scan-netlist;))
+	$(if $(SCAN_PARTS),$(foreach part,pme_bank pme_result,$(MAKE) MAKEOVERRIDES= LEVEL=$(part) BUILD=$(call rev_build,$(part),$(REV)) REV=$(REV) scan-netlist;))
 	$(MAKE) scan-netlist
 	python3 checks/scan_shift.py $(TOP) $(SCAN_DIR)/$(LEVEL).v $(SCAN_DIR)/$(LEVEL)_tb.sv \
 	  --models $(SCAN_DIR)/cells.v $(wildcard macros/*.v) $(SCAN_PARTS)
@@ -399,7 +403,9 @@ cell-targets-selftest:
 # Flat timing across the levels, from the netlists and parasitics of their sign-off runs
 FLAT_DIR = build/flat_timing$(REV_SUFFIX)
 SIGNOFF_DIR = build/signoff
-FLAT_NETLISTS = $(foreach level,pme_bank pme_result pme_top,$(SIGNOFF_DIR)/$(level)$(REV_SUFFIX)/layout/final.v)
+signoff_run = $(SIGNOFF_DIR)/$(call level_folder,$(1),$(REV))
+FLAT_NETLISTS = $(foreach level,pme_bank pme_result pme_top,$(call signoff_run,$(level))/layout/final.v)
+FLAT_RUNS = $(foreach level,$(LEVELS),$(level) $(call signoff_run,$(level)))
 # The slice's SRAMs, which stand inside the partitions
 SLICE_MACROS = fakeram_256x128 fakeregfile_128x64
 SLICE_MACRO_LEFS = $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -410,8 +416,8 @@ flat-timing:
 	@for file in $(FLAT_NETLISTS); do test -f $$file || { echo "flat_timing: FAIL, no $$file: run the three sign-offs first"; exit 1; }; done
 	mkdir -p $(FLAT_DIR); status=0; \
 	for mode in func shift; do for corner in SS FF; do \
-	  MODE=$$mode CORNER=$$corner FLAT_OUT=$(FLAT_DIR) FLAT_SDC=constraints/pme_top$(REV_SDC).$$mode.sdc SPEF_DIR=$(SIGNOFF_DIR) \
-	  LEVEL_SUFFIX=$(REV_SUFFIX) \
+	  MODE=$$mode CORNER=$$corner FLAT_OUT=$(FLAT_DIR) FLAT_SDC=constraints/pme_top$(REV_SDC).$$mode.sdc \
+	  LEVEL_RUNS="$(FLAT_RUNS)" \
 	  NETLISTS="$(FLAT_NETLISTS)" MACRO_LIBS_FLAT="$(FLAT_MACRO_LIBS)" \
 	  $(pnr) checks/flat_timing.tcl 2>&1 | tee $(FLAT_DIR)/$${mode}_$${corner}.log | grep "flat_timing" \
 	  || status=1; \
@@ -422,7 +428,7 @@ flat-timing:
 flat-timing-selftest:
 	mkdir -p $(FLAT_DIR)
 	sed 's/create_clock -name core_clk -period 1000/create_clock -name core_clk -period 500/' constraints/pme_top.func.sdc > $(FLAT_DIR)/fast.sdc
-	if MODE=func CORNER=SS FLAT_OUT=$(FLAT_DIR) FLAT_SDC=$(FLAT_DIR)/fast.sdc SPEF_DIR=$(SIGNOFF_DIR) LEVEL_SUFFIX=$(REV_SUFFIX) \
+	if MODE=func CORNER=SS FLAT_OUT=$(FLAT_DIR) FLAT_SDC=$(FLAT_DIR)/fast.sdc LEVEL_RUNS="$(FLAT_RUNS)" \
 	  NETLISTS="$(FLAT_NETLISTS)" MACRO_LIBS_FLAT="$(FLAT_MACRO_LIBS)" \
 	  $(pnr) checks/flat_timing.tcl > $(FLAT_DIR)/fast.log 2>&1; then \
 	  echo "flat_timing: the halved period passed"; exit 1; \
@@ -443,9 +449,9 @@ FLAT_IR_PIN_LAYER = M5
 # Powers that replace the macros' own, as MASTER=WATTS
 FLAT_IR_MACRO_POWER =
 
-flat_ir_prepare = python3 checks/flat_ir.py --top $(SIGNOFF_DIR)/pme_top$(REV_SUFFIX)/layout/final.def \
-  $(foreach part,pme_bank pme_result,--partition $(part)=$(SIGNOFF_DIR)/$(part)$(REV_SUFFIX)/layout/final.def) \
-  $(foreach level,$(FLAT_IR_LEVELS),--power $(level)=$(SIGNOFF_DIR)/$(level)$(REV_SUFFIX)/power/instances.tsv) \
+flat_ir_prepare = python3 checks/flat_ir.py --top $(call signoff_run,pme_top)/layout/final.def \
+  $(foreach part,pme_bank pme_result,--partition $(part)=$(call signoff_run,$(part))/layout/final.def) \
+  $(foreach level,$(FLAT_IR_LEVELS),--power $(level)=$(call signoff_run,$(level))/power/instances.tsv) \
   --lefs "$(CELL_LEFS) $(SLICE_MACRO_LEFS)" --feed signoff/pme_top.feed.toml --volts $(FLAT_IR_VOLTS) \
   $(addprefix --macro-power ,$(FLAT_IR_MACRO_POWER)) --out $(1) $(2)
 flat_ir_solve = FLAT_IR_DIR=$(1) FLAT_IR_VOLTS=$(FLAT_IR_VOLTS) FLAT_IR_LEFS="$(SLICE_MACRO_LEFS)" \
@@ -477,12 +483,12 @@ flat-ir-selftest:
 	fi
 
 # The top's M4.W.3 markers against the SRAM supply pins nested in the partitions
-NESTED_ARGS = $(foreach level,pme_top pme_bank pme_result,build/$(level)$(REV_SUFFIX)/final.def) \
+NESTED_ARGS = $(foreach level,pme_top pme_bank pme_result,$(call rev_build,$(level),$(REV))/final.def) \
   --lefs $(SLICE_MACRO_LEFS)
 
 .PHONY: nested-pins nested-pins-selftest
 nested-pins:
-	python3 checks/nested_pins.py $(SIGNOFF_DIR)/pme_top$(REV_SUFFIX)/drc/violations.txt $(NESTED_ARGS)
+	python3 checks/nested_pins.py $(call signoff_run,pme_top)/drc/violations.txt $(NESTED_ARGS)
 
 # The same with one marker moved into the north strip, where no partition lies, which must fail
 nested-pins-selftest:
@@ -498,7 +504,7 @@ nested-pins-selftest:
 	fi
 
 # SRAM power of the partitions' sign-off power analysis against the static IR figures
-MACRO_POWER_TABLES = $(foreach level,pme_bank pme_result,$(SIGNOFF_DIR)/$(level)$(REV_SUFFIX)/power/instances.tsv)
+MACRO_POWER_TABLES = $(foreach level,pme_bank pme_result,$(call signoff_run,$(level))/power/instances.tsv)
 
 .PHONY: macro-power macro-power-selftest
 macro-power:
@@ -518,7 +524,7 @@ macro-power-selftest:
 	fi
 
 # Clock insertion delay of the routed partitions against the plan's figures at SS
-CLOCK_LOGS = $(foreach level,pme_bank pme_result,build/$(level)$(REV_SUFFIX)/final.log)
+CLOCK_LOGS = $(foreach level,pme_bank pme_result,$(call rev_build,$(level),$(REV))/final.log)
 
 .PHONY: clock-targets clock-targets-selftest
 clock-targets:
@@ -539,7 +545,7 @@ clock-targets-selftest:
 # Own checks of the routed levels
 .PHONY: layout-checks
 layout-checks:
-	REV=$(REV) checks/layout_checks.sh
+	REV=$(REV) REV_FOLDERS="$(REV_FOLDERS)" checks/layout_checks.sh
 
 # Worst setup paths at SS and hold paths at FF of every level's sign-off run, with
 # where each runs on its floorplan, for the run records

@@ -17,13 +17,13 @@ foreach netlist $::env(NETLISTS) {
 }
 link_design pme_top
 
-# Read each level's parasitics, the partitions' at every instance
-set suffix $::env(LEVEL_SUFFIX)
-read_spef $::env(SPEF_DIR)/pme_top$suffix/parasitics/$corner.spef
+# Read each level's parasitics from its sign-off run, the partitions' at every instance
+set runs $::env(LEVEL_RUNS)
+read_spef [dict get $runs pme_top]/parasitics/$corner.spef
 foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
-  read_spef -path $bank $::env(SPEF_DIR)/pme_bank$suffix/parasitics/$corner.spef
+  read_spef -path $bank [dict get $runs pme_bank]/parasitics/$corner.spef
 }
-read_spef -path u_result $::env(SPEF_DIR)/pme_result$suffix/parasitics/$corner.spef
+read_spef -path u_result [dict get $runs pme_result]/parasitics/$corner.spef
 
 # Time the mode with propagated clocks
 set ::clock_tree_built 1

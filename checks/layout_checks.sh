@@ -11,6 +11,14 @@ label=layout_checks${suffix}
 logs=build/layout_checks${suffix}
 source checks/steps.sh
 
+# Take each level's folder from make's revision map
+declare -A folder
+set -- ${REV_FOLDERS:?no level folders: run the checks through make layout-checks}
+while [ $# -ge 2 ]; do
+  folder[$1]=$2
+  shift 2
+done
+
 # No control output unknown after reset, and the check on an unreset copy
 if [ "$rev" = a0 ]; then
   step four-state make four-state
@@ -18,14 +26,14 @@ if [ "$rev" = a0 ]; then
 fi
 
 # A shift through all 24 chains of the routed slice, and the check on a cut chain
-step scan-shift make LEVEL=pme_top BUILD=build/pme_top$suffix REV=$rev SCAN_STAGE=final scan-shift
+step scan-shift make LEVEL=pme_top BUILD=build/${folder[pme_top]} REV=$rev SCAN_STAGE=final scan-shift
 [ "$rev" = a0 ] && step scan-shift-selftest make SCAN_STAGE=final scan-shift-selftest
 
 # Utilization, scan, SLVT share and hold buffers of each routed level
 for level in pme_bank pme_result pme_top; do
-  step "targets-$level" python3 checks/floorplan_targets.py "$level" "build/$level$suffix/final.def" \
+  step "targets-$level" python3 checks/floorplan_targets.py "$level" "build/${folder[$level]}/final.def" \
     --settings "flow/$level.mk" --limits "signoff/$level.limits.toml"
-  step "cells-$level" make LEVEL=$level BUILD=build/$level$suffix CELL_STAGE=final cell-targets
+  step "cells-$level" make LEVEL=$level BUILD=build/${folder[$level]} CELL_STAGE=final cell-targets
 done
 if [ "$rev" = a0 ]; then
   step targets-selftest checks/floorplan_selftest.sh build/pme_bank/final.def
