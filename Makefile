@@ -381,6 +381,44 @@ scan-shift-selftest: $(SCAN_DIR)/cells.v
 	  echo "scan_shift: the cut copy did not get as far as the shift"; tail -3 $(SCAN_DIR)/pme_bank_cut.log; exit 1; \
 	fi
 
+# Order of every chain of the routed top against B0's, whose scan order was frozen from A0
+SCAN_ORDER_REFERENCE = $(call rev_build,pme_top,b0)/final.def
+SCAN_ORDER_LAYOUT = $(call rev_build,pme_top,$(REV))/final.def
+# Flops that the revision stitches at the end of a chain, as --added 'NAME=REASON'
+SCAN_ORDER_ADDED =
+
+.PHONY: scan-order scan-order-selftest
+scan-order:
+	mkdir -p $(SCAN_DIR)
+	python3 checks/scan_order.py $(SCAN_ORDER_REFERENCE) $(SCAN_ORDER_LAYOUT) $(SCAN_ORDER_ADDED) \
+	  --order $(SCAN_DIR)/pme_top.order.tsv
+
+# The same on a copy of B0's top in which two neighbours of chain 22 trade places, which must fail.
+# The SI pins of the pair and of the flop after it move between their three nets.
+scan-order-selftest:
+	mkdir -p build/checks
+	python3 checks/scan_order.py $(SCAN_ORDER_REFERENCE) $(SCAN_ORDER_REFERENCE) --order build/checks/scan_order_b0.tsv \
+	  > build/checks/scan_order_b0.log
+	awk -F'\t' '$$1 == 22 && $$2 >= 40 && $$2 <= 42 { print $$3 }' build/checks/scan_order_b0.tsv > build/checks/scan_order_pair.txt
+	test $$(wc -l < build/checks/scan_order_pair.txt) -eq 3
+	awk 'NR == FNR { name[FNR] = $$0; next } \
+	  FNR == 1 { for (pin = 1; pin <= 3; pin++) { from[pin] = "( " name[pin] " SI )"; to[pin] = "( " name[pin % 3 + 1] " SI )" } } \
+	  /^NETS / { nets = 1 } /^END NETS/ { nets = 0 } \
+	  nets { for (pin = 1; pin <= 3; pin++) { at = index($$0, from[pin]); \
+	           if (at) { $$0 = substr($$0, 1, at - 1) "@" pin "@" substr($$0, at + length(from[pin])); moved++ } } \
+	         for (pin = 1; pin <= 3; pin++) { at = index($$0, "@" pin "@"); \
+	           if (at) $$0 = substr($$0, 1, at - 1) to[pin] substr($$0, at + 3) } } \
+	  { print } END { if (moved != 3) exit 1 }' \
+	  build/checks/scan_order_pair.txt $(SCAN_ORDER_REFERENCE) > build/checks/scan_order_swapped.def
+	if python3 checks/scan_order.py $(SCAN_ORDER_REFERENCE) build/checks/scan_order_swapped.def \
+	  > build/checks/scan_order_swapped.log; then \
+	  echo "scan_order: the swapped pair passed"; exit 1; \
+	elif grep -q "^chain 22: FAIL, order differs at position 40" build/checks/scan_order_swapped.log; then \
+	  echo "scan_order: the swapped pair failed: $$(grep -m1 '^chain 22: FAIL' build/checks/scan_order_swapped.log)"; \
+	else \
+	  echo "scan_order: the swapped copy did not fail on the pair"; tail -3 build/checks/scan_order_swapped.log; exit 1; \
+	fi
+
 # SLVT share and hold buffer area of a placed or routed level
 CELL_STAGE ?= 6_detail_place
 
