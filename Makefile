@@ -318,12 +318,15 @@ readme-picture:
 picture-script:
 	openroad -no_init -no_splash -exit flow/picture.tcl
 
-# Four-state simulation: no control output unknown after reset
-FOUR_STATE_FILES = $(sort $(wildcard rtl/*.v)) $(wildcard macros/*.v) checks/four_state_tb.sv
+# Four-state simulation: no control output unknown after reset, for C0 on its patched copy
+FOUR_STATE_C0 = $(filter c0,$(REV))
+FOUR_STATE_RTL = $(if $(FOUR_STATE_C0),$(C0_SRC)/rtl/*.v,$(sort $(wildcard rtl/*.v)))
+FOUR_STATE_FILES = $(FOUR_STATE_RTL) $(wildcard macros/*.v) checks/four_state_tb.sv
 
 .PHONY: four-state four-state-selftest
 four-state:
-	@echo "four-state: RTL of commit $$(git rev-parse --short HEAD 2>/dev/null)"
+	$(if $(FOUR_STATE_C0),$(MAKE) c0-sources)
+	@echo "four-state: RTL of commit $$(git rev-parse --short HEAD 2>/dev/null)$(if $(FOUR_STATE_C0), with C0's patches)"
 	$(simulate) --top four_state_tb $(FOUR_STATE_FILES)
 
 # The same on a copy whose verdict valid flag has lost its reset, which must fail

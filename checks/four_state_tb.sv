@@ -79,6 +79,9 @@ module four_state_tb;
   always #0.4545 pb_clk = ~pb_clk;
 
   // Flag an unknown control output
+  // The response fields (axi_rdata, axi_bresp, axi_rresp) are left out, because they count only
+  // while axi_rvalid or axi_bvalid is asserted. In C0 the response codes are decoded from the
+  // unreset xfer_addr register, so they stay unknown until the first access.
   task automatic check_controls(string when);
     logic [6:0] controls;
     controls = {pl_ready, vd_valid, axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid};

@@ -3,8 +3,10 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# REV=b0 judges the ECO's layouts in build/LEVEL_b0 and their sign-off runs; the
-# checks' self-tests run with A0 alone, since they test the checks and not a layout
+# REV=b0 judges the ECO's layouts in build/LEVEL_b0 and their sign-off runs, and REV=c0
+# the C0 top in build/pme_top_c0 with B0's partitions. The checks' self-tests run with
+# A0 alone, since they test the checks and not a layout, except the chain order check's,
+# which runs with C0, the only revision that has the check.
 rev=${REV:-a0}
 suffix=$([ "$rev" = a0 ] || echo "_$rev")
 label=layout_checks${suffix}
@@ -24,10 +26,17 @@ if [ "$rev" = a0 ]; then
   step four-state make four-state
   step four-state-selftest make four-state-selftest
 fi
+[ "$rev" = c0 ] && step four-state make REV=c0 four-state
 
 # A shift through all 24 chains of the routed slice, and the check on a cut chain
 step scan-shift make LEVEL=pme_top BUILD=build/${folder[pme_top]} REV=$rev SCAN_STAGE=final scan-shift
 [ "$rev" = a0 ] && step scan-shift-selftest make SCAN_STAGE=final scan-shift-selftest
+
+# The order of every chain against B0's, and the check on a swapped pair
+if [ "$rev" = c0 ]; then
+  step scan-order make REV=$rev scan-order
+  step scan-order-selftest make scan-order-selftest
+fi
 
 # Utilization, scan, SLVT share and hold buffers of each routed level
 for level in pme_bank pme_result pme_top; do
