@@ -17,13 +17,17 @@ LEVEL ?= pme_bank
 BUILD ?= build/$(LEVEL)
 
 # Revisions: A0 from the flow in build/LEVEL, B0 from the ECO round on each
-# routed A0 level in build/LEVEL_b0
+# routed A0 level in build/LEVEL_b0, and C0 from a functional ECO on the routed
+# B0 top in build/pme_top_c0, which keeps B0's partitions and constraints
 REVISIONS = a0 b0
 REV = a0
 rev_suffix = $(if $(filter-out a0,$(1)),_$(1))
-rev_build = build/$(1)$(call rev_suffix,$(2))
+level_folder = $(1)$(call rev_suffix,$(if $(filter c0,$(2)),$(if $(filter pme_top,$(1)),c0,b0),$(2)))
+rev_build = build/$(call level_folder,$(1),$(2))
 REV_SUFFIX = $(call rev_suffix,$(REV))
-REV_SDC = $(subst _,.,$(REV_SUFFIX))
+REV_SDC = $(subst _,.,$(call rev_suffix,$(if $(filter c0,$(REV)),b0,$(REV))))
+# Each level and its folder in the revision, as pairs for the check scripts
+REV_FOLDERS = $(foreach level,$(LEVELS),$(level) $(call level_folder,$(level),$(REV)))
 
 # Kit
 FLOW_HOME    ?= /opt/orfs/flow
@@ -314,12 +318,15 @@ readme-picture:
 picture-script:
 	openroad -no_init -no_splash -exit flow/picture.tcl
 
-# Four-state simulation: no control output unknown after reset
-FOUR_STATE_FILES = $(sort $(wildcard rtl/*.v)) $(wildcard macros/*.v) checks/four_state_tb.sv
+# Four-state simulation: no control output unknown after reset, for C0 on its patched copy
+FOUR_STATE_C0 = $(filter c0,$(REV))
+FOUR_STATE_RTL = $(if $(FOUR_STATE_C0),$(C0_SRC)/rtl/*.v,$(sort $(wildcard rtl/*.v)))
+FOUR_STATE_FILES = $(FOUR_STATE_RTL) $(wildcard macros/*.v) checks/four_state_tb.sv
 
 .PHONY: four-state four-state-selftest
 four-state:
-	@echo "four-state: RTL of commit $$(git rev-parse --short HEAD 2>/dev/null)"
+	$(if $(FOUR_STATE_C0),$(MAKE) c0-sources)
+	@echo "four-state: RTL of commit $$(git rev-parse --short HEAD 2>/dev/null)$(if $(FOUR_STATE_C0), with C0's patches)"
 	$(simulate) --top four_state_tb $(FOUR_STATE_FILES)
 
 # The same on a copy whose verdict valid flag has lost its reset, which must fail
@@ -355,7 +362,7 @@ $(SCAN_DIR)/cells.v: $(SS_LIBS)
 	yosys -q -p "$(foreach lib,$(notdir $(SS_LIBS:.gz=)),read_liberty -ignore_miss_func $(SCAN_DIR)/lib/$(lib);) write_verilog -noattr $@"
 
 scan-shift: $(SCAN_DIR)/cells.v
-	$(if $(SCAN_PARTS),$(foreach part,pme_bank pme_result,$(MAKE) MAKEOVERRIDES= LEVEL=$(part) BUILD=build/$(part)$(REV_SUFFIX) REV=$(REV) scan-netlist;))
+	$(if $(SCAN_PARTS),$(foreach part,pme_bank pme_result,$(MAKE) MAKEOVERRIDES= LEVEL=$(part) BUILD=$(call rev_build,$(part),$(REV)) REV=$(REV) scan-netlist;))
 	$(MAKE) scan-netlist
 	python3 checks/scan_shift.py $(TOP) $(SCAN_DIR)/$(LEVEL).v $(SCAN_DIR)/$(LEVEL)_tb.sv \
 	  --models $(SCAN_DIR)/cells.v $(wildcard macros/*.v) $(SCAN_PARTS)
@@ -375,6 +382,44 @@ scan-shift-selftest: $(SCAN_DIR)/cells.v
 	  echo "scan_shift: the cut chain failed: $$(grep -m1 'does not repeat' $(SCAN_DIR)/pme_bank_cut.log)"; \
 	else \
 	  echo "scan_shift: the cut copy did not get as far as the shift"; tail -3 $(SCAN_DIR)/pme_bank_cut.log; exit 1; \
+	fi
+
+# Order of every chain of the routed top against B0's, whose scan order was frozen from A0
+SCAN_ORDER_REFERENCE = $(call rev_build,pme_top,b0)/final.def
+SCAN_ORDER_LAYOUT = $(call rev_build,pme_top,$(REV))/final.def
+# Flops that the revision stitches at the end of a chain, as --added 'NAME=REASON'
+SCAN_ORDER_ADDED =
+
+.PHONY: scan-order scan-order-selftest
+scan-order:
+	mkdir -p $(SCAN_DIR)
+	python3 checks/scan_order.py $(SCAN_ORDER_REFERENCE) $(SCAN_ORDER_LAYOUT) $(SCAN_ORDER_ADDED) \
+	  --order $(SCAN_DIR)/pme_top.order.tsv
+
+# The same on a copy of B0's top in which two neighbours of chain 22 trade places, which must fail.
+# The SI pins of the pair and of the flop after it move between their three nets.
+scan-order-selftest:
+	mkdir -p build/checks
+	python3 checks/scan_order.py $(SCAN_ORDER_REFERENCE) $(SCAN_ORDER_REFERENCE) --order build/checks/scan_order_b0.tsv \
+	  > build/checks/scan_order_b0.log
+	awk -F'\t' '$$1 == 22 && $$2 >= 40 && $$2 <= 42 { print $$3 }' build/checks/scan_order_b0.tsv > build/checks/scan_order_pair.txt
+	test $$(wc -l < build/checks/scan_order_pair.txt) -eq 3
+	awk 'NR == FNR { name[FNR] = $$0; next } \
+	  FNR == 1 { for (pin = 1; pin <= 3; pin++) { from[pin] = "( " name[pin] " SI )"; to[pin] = "( " name[pin % 3 + 1] " SI )" } } \
+	  /^NETS / { nets = 1 } /^END NETS/ { nets = 0 } \
+	  nets { for (pin = 1; pin <= 3; pin++) { at = index($$0, from[pin]); \
+	           if (at) { $$0 = substr($$0, 1, at - 1) "@" pin "@" substr($$0, at + length(from[pin])); moved++ } } \
+	         for (pin = 1; pin <= 3; pin++) { at = index($$0, "@" pin "@"); \
+	           if (at) $$0 = substr($$0, 1, at - 1) to[pin] substr($$0, at + 3) } } \
+	  { print } END { if (moved != 3) exit 1 }' \
+	  build/checks/scan_order_pair.txt $(SCAN_ORDER_REFERENCE) > build/checks/scan_order_swapped.def
+	if python3 checks/scan_order.py $(SCAN_ORDER_REFERENCE) build/checks/scan_order_swapped.def \
+	  > build/checks/scan_order_swapped.log; then \
+	  echo "scan_order: the swapped pair passed"; exit 1; \
+	elif grep -q "^chain 22: FAIL, order differs at position 40" build/checks/scan_order_swapped.log; then \
+	  echo "scan_order: the swapped pair failed: $$(grep -m1 '^chain 22: FAIL' build/checks/scan_order_swapped.log)"; \
+	else \
+	  echo "scan_order: the swapped copy did not fail on the pair"; tail -3 build/checks/scan_order_swapped.log; exit 1; \
 	fi
 
 # SLVT share and hold buffer area of a placed or routed level
@@ -399,7 +444,9 @@ cell-targets-selftest:
 # Flat timing across the levels, from the netlists and parasitics of their sign-off runs
 FLAT_DIR = build/flat_timing$(REV_SUFFIX)
 SIGNOFF_DIR = build/signoff
-FLAT_NETLISTS = $(foreach level,pme_bank pme_result pme_top,$(SIGNOFF_DIR)/$(level)$(REV_SUFFIX)/layout/final.v)
+signoff_run = $(SIGNOFF_DIR)/$(call level_folder,$(1),$(REV))
+FLAT_NETLISTS = $(foreach level,pme_bank pme_result pme_top,$(call signoff_run,$(level))/layout/final.v)
+FLAT_RUNS = $(foreach level,$(LEVELS),$(level) $(call signoff_run,$(level)))
 # The slice's SRAMs, which stand inside the partitions
 SLICE_MACROS = fakeram_256x128 fakeregfile_128x64
 SLICE_MACRO_LEFS = $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -410,8 +457,8 @@ flat-timing:
 	@for file in $(FLAT_NETLISTS); do test -f $$file || { echo "flat_timing: FAIL, no $$file: run the three sign-offs first"; exit 1; }; done
 	mkdir -p $(FLAT_DIR); status=0; \
 	for mode in func shift; do for corner in SS FF; do \
-	  MODE=$$mode CORNER=$$corner FLAT_OUT=$(FLAT_DIR) FLAT_SDC=constraints/pme_top$(REV_SDC).$$mode.sdc SPEF_DIR=$(SIGNOFF_DIR) \
-	  LEVEL_SUFFIX=$(REV_SUFFIX) \
+	  MODE=$$mode CORNER=$$corner FLAT_OUT=$(FLAT_DIR) FLAT_SDC=constraints/pme_top$(REV_SDC).$$mode.sdc \
+	  LEVEL_RUNS="$(FLAT_RUNS)" \
 	  NETLISTS="$(FLAT_NETLISTS)" MACRO_LIBS_FLAT="$(FLAT_MACRO_LIBS)" \
 	  $(pnr) checks/flat_timing.tcl 2>&1 | tee $(FLAT_DIR)/$${mode}_$${corner}.log | grep "flat_timing" \
 	  || status=1; \
@@ -422,7 +469,7 @@ flat-timing:
 flat-timing-selftest:
 	mkdir -p $(FLAT_DIR)
 	sed 's/create_clock -name core_clk -period 1000/create_clock -name core_clk -period 500/' constraints/pme_top.func.sdc > $(FLAT_DIR)/fast.sdc
-	if MODE=func CORNER=SS FLAT_OUT=$(FLAT_DIR) FLAT_SDC=$(FLAT_DIR)/fast.sdc SPEF_DIR=$(SIGNOFF_DIR) LEVEL_SUFFIX=$(REV_SUFFIX) \
+	if MODE=func CORNER=SS FLAT_OUT=$(FLAT_DIR) FLAT_SDC=$(FLAT_DIR)/fast.sdc LEVEL_RUNS="$(FLAT_RUNS)" \
 	  NETLISTS="$(FLAT_NETLISTS)" MACRO_LIBS_FLAT="$(FLAT_MACRO_LIBS)" \
 	  $(pnr) checks/flat_timing.tcl > $(FLAT_DIR)/fast.log 2>&1; then \
 	  echo "flat_timing: the halved period passed"; exit 1; \
@@ -443,9 +490,9 @@ FLAT_IR_PIN_LAYER = M5
 # Powers that replace the macros' own, as MASTER=WATTS
 FLAT_IR_MACRO_POWER =
 
-flat_ir_prepare = python3 checks/flat_ir.py --top $(SIGNOFF_DIR)/pme_top$(REV_SUFFIX)/layout/final.def \
-  $(foreach part,pme_bank pme_result,--partition $(part)=$(SIGNOFF_DIR)/$(part)$(REV_SUFFIX)/layout/final.def) \
-  $(foreach level,$(FLAT_IR_LEVELS),--power $(level)=$(SIGNOFF_DIR)/$(level)$(REV_SUFFIX)/power/instances.tsv) \
+flat_ir_prepare = python3 checks/flat_ir.py --top $(call signoff_run,pme_top)/layout/final.def \
+  $(foreach part,pme_bank pme_result,--partition $(part)=$(call signoff_run,$(part))/layout/final.def) \
+  $(foreach level,$(FLAT_IR_LEVELS),--power $(level)=$(call signoff_run,$(level))/power/instances.tsv) \
   --lefs "$(CELL_LEFS) $(SLICE_MACRO_LEFS)" --feed signoff/pme_top.feed.toml --volts $(FLAT_IR_VOLTS) \
   $(addprefix --macro-power ,$(FLAT_IR_MACRO_POWER)) --out $(1) $(2)
 flat_ir_solve = FLAT_IR_DIR=$(1) FLAT_IR_VOLTS=$(FLAT_IR_VOLTS) FLAT_IR_LEFS="$(SLICE_MACRO_LEFS)" \
@@ -477,12 +524,12 @@ flat-ir-selftest:
 	fi
 
 # The top's M4.W.3 markers against the SRAM supply pins nested in the partitions
-NESTED_ARGS = $(foreach level,pme_top pme_bank pme_result,build/$(level)$(REV_SUFFIX)/final.def) \
+NESTED_ARGS = $(foreach level,pme_top pme_bank pme_result,$(call rev_build,$(level),$(REV))/final.def) \
   --lefs $(SLICE_MACRO_LEFS)
 
 .PHONY: nested-pins nested-pins-selftest
 nested-pins:
-	python3 checks/nested_pins.py $(SIGNOFF_DIR)/pme_top$(REV_SUFFIX)/drc/violations.txt $(NESTED_ARGS)
+	python3 checks/nested_pins.py $(call signoff_run,pme_top)/drc/violations.txt $(NESTED_ARGS)
 
 # The same with one marker moved into the north strip, where no partition lies, which must fail
 nested-pins-selftest:
@@ -498,7 +545,7 @@ nested-pins-selftest:
 	fi
 
 # SRAM power of the partitions' sign-off power analysis against the static IR figures
-MACRO_POWER_TABLES = $(foreach level,pme_bank pme_result,$(SIGNOFF_DIR)/$(level)$(REV_SUFFIX)/power/instances.tsv)
+MACRO_POWER_TABLES = $(foreach level,pme_bank pme_result,$(call signoff_run,$(level))/power/instances.tsv)
 
 .PHONY: macro-power macro-power-selftest
 macro-power:
@@ -518,7 +565,7 @@ macro-power-selftest:
 	fi
 
 # Clock insertion delay of the routed partitions against the plan's figures at SS
-CLOCK_LOGS = $(foreach level,pme_bank pme_result,build/$(level)$(REV_SUFFIX)/final.log)
+CLOCK_LOGS = $(foreach level,pme_bank pme_result,$(call rev_build,$(level),$(REV))/final.log)
 
 .PHONY: clock-targets clock-targets-selftest
 clock-targets:
@@ -539,7 +586,7 @@ clock-targets-selftest:
 # Own checks of the routed levels
 .PHONY: layout-checks
 layout-checks:
-	REV=$(REV) checks/layout_checks.sh
+	REV=$(REV) REV_FOLDERS="$(REV_FOLDERS)" checks/layout_checks.sh
 
 # Worst setup paths at SS and hold paths at FF of every level's sign-off run, with
 # where each runs on its floorplan, for the run records
