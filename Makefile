@@ -19,7 +19,7 @@ BUILD ?= build/$(LEVEL)
 # Revisions: A0 from the flow in build/LEVEL, B0 from the ECO round on each
 # routed A0 level in build/LEVEL_b0, and C0 from a functional ECO on the routed
 # B0 top in build/pme_top_c0, which keeps B0's partitions and constraints
-REVISIONS = a0 b0
+REVISIONS = a0 b0 c0
 REV = a0
 rev_suffix = $(if $(filter-out a0,$(1)),_$(1))
 level_folder = $(1)$(call rev_suffix,$(if $(filter c0,$(2)),$(if $(filter pme_top,$(1)),c0,b0),$(2)))
@@ -28,6 +28,9 @@ REV_SUFFIX = $(call rev_suffix,$(REV))
 REV_SDC = $(subst _,.,$(call rev_suffix,$(if $(filter c0,$(REV)),b0,$(REV))))
 # Each level and its folder in the revision, as pairs for the check scripts
 REV_FOLDERS = $(foreach level,$(LEVELS),$(level) $(call level_folder,$(level),$(REV)))
+# The levels that a revision builds itself; C0 takes B0's partitions as they are
+rev_levels = $(if $(filter c0,$(1)),pme_top,$(LEVELS))
+part_rev = $(if $(filter c0,$(1)),b0,$(1))
 
 # Kit
 FLOW_HOME    ?= /opt/orfs/flow
@@ -229,12 +232,12 @@ routed-views: $(BUILD)/views/$(TOP).routed
 HANDOFF_ROOT = build/views
 HANDOFF_FROM = $(call rev_build,$(LEVEL),$(REV))
 HANDOFF_DIR = $(HANDOFF_ROOT)/$(REV)/$(LEVEL)
-HANDOFF_MISSING = $(if $(filter a0,$(REV)),route and stream it first (make signoff),run its ECO first, or build A0 alone with REVISIONS=a0)
+HANDOFF_MISSING = $(if $(filter a0,$(REV)),route and stream it first (make signoff),run its ECO first, or name the revisions to build with REVISIONS=a0 or REVISIONS="a0 b0")
 HANDOFF_LOGS = $(HANDOFF_ROOT)/$(REV)/logs
 handoff_sdc = constraints/$(LEVEL)$(REV_SDC).$(1).sdc
 HANDOFF_SDCS = $(call handoff_sdc,func) $(call handoff_sdc,shift)
 # The top is timed with its partitions' hand-off views of the same revision.
-HANDOFF_PARTS = $(foreach part,$(PARTITIONS),$(addprefix $(HANDOFF_ROOT)/$(REV)/$(part)/$(part),.lef _ss.lib _tt.lib _ff.lib))
+HANDOFF_PARTS = $(foreach part,$(PARTITIONS),$(addprefix $(HANDOFF_ROOT)/$(call part_rev,$(REV))/$(part)/$(part),.lef _ss.lib _tt.lib _ff.lib))
 HANDOFF_MACRO_LEFS = $(KIT_MACRO_LEFS) $(filter %.lef,$(HANDOFF_PARTS))
 HANDOFF_MACRO_LIBS = $(KIT_MACRO_LIBS) $(filter %_ss.lib,$(HANDOFF_PARTS))
 # B0's constraints may read A0's, so the stamp takes both.
@@ -246,11 +249,7 @@ HANDOFF_SESSION = FROM=final BUILD_DIR=$(HANDOFF_FROM) VIEWS_DIR=$(HANDOFF_DIR) 
 
 .PHONY: views handoff-views
 views:
-	for rev in $(REVISIONS); do \
-	  for level in $(LEVELS); do \
-	    $(MAKE) LEVEL=$$level REV=$$rev handoff-views; \
-	  done; \
-	done
+	$(foreach rev,$(REVISIONS),$(foreach level,$(call rev_levels,$(rev)),$(MAKE) LEVEL=$(level) REV=$(rev) handoff-views &&)) true
 
 handoff-views: $(HANDOFF_DIR)/$(LEVEL).done
 
