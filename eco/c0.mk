@@ -66,7 +66,10 @@ c0: c0-synth
 c0-layout: $(C0_BUILD)/final.gds
 
 # C0's top signed off after B0's
+# C0_SIGNOFF_FLAGS=--record records C0's figures alone, while A0 and B0 are checked against theirs.
+C0_SIGNOFF_FLAGS = $(SIGNOFF_FLAGS)
+
 .PHONY: c0-signoff
 c0-signoff:
 	$(MAKE) c0
-	signoff run signoff/pme_top_c0.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pme_top_c0
+	signoff run signoff/pme_top_c0.toml $(C0_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pme_top_c0
