@@ -158,3 +158,44 @@ The outline (core 57.456 x 252.72 um, 53.9%) follows from the stated sizes.
 Every register file is crossed by at least one M5 strap position at the 5.4 um pitch.
 The partition's inputs are repaired to B0's 10 ps in A0.
 The flop, port buffer and two hold buffers of each event input take about 33 um² on one side, against about 114 um² of junction rows between that edge and the logic column, so the B0 ECO has room there.
+
+Review of revision C0
+---------------------
+
+Revision C0 adds the AXI4-Lite error responses by a functional ECO on the routed B0 top.
+Its plan was reviewed before the change was built, and the plan was corrected for each finding below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 27 8 26 19
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1. Freezing placement fails once the ECO removes a B0 cell.
+     - In B0 ``axi_bresp`` and ``axi_rresp`` are driven by one tie cell behind four dont-touch port buffers. Once the buffers take the response decode, the tie cell has no load, and removing it fails the frozen placement check, as would removing replaced gates of the bridge's decode.
+     - serious
+     - The removed cells stand under the frozen table's ``except`` with their reason and count in the 1% allowance. The ECO removes only cells left without a load and names each in its log and in ``reports/eco/changes.tsv``. Fill under the added cells is removed and listed there too; the frozen check does not count fill.
+     - C0's sign-off frozen check, with ``_06280_`` (the tie cell) as its only exception, and the goal ``eco_changed_pct`` (run 19)
+   * - C2. A bridge flop stitched at the end of the AXI4-Lite chain crosses clocks.
+     - ``u_bridge`` runs on ``core_clk`` and chain 22 on ``axi_clk``, so a bridge flop at the end of chain 22 would shift on the wrong clock.
+     - minor
+     - A flop that must be added goes to the end of a chain of its own clock (22 for ``u_axi``, 20 or 21 for ``u_bridge``). C0 needs no flop, since the response is decoded from ``xfer_addr``, which holds the address until the B or R handshake.
+     - ``make REV=c0 layout-checks``: the scan shift through all 24 chains of the C0 layout (run 19)
+   * - C3. Nothing holds the scan order once connections change.
+     - The frozen table has no scan-order key, and the netlist can't be kept in a functional ECO, so a change that rewired an SI pin would pass sign-off.
+     - minor
+     - The own check ``make scan-order`` traces every chain of the C0 layout from ``scan_in`` to ``scan_out`` and compares its order with B0's. A flop added at a chain end must be listed with its reason.
+     - ``make REV=c0 layout-checks``, with the check's self-test on a copy of B0 in which two flops of chain 22 trade places (run 19)
+   * - C4. B0's constant-output allowance and "every response is OKAY" become false.
+     - C0 drives ``axi_bresp`` and ``axi_rresp`` from the decode, so B0's allowance of them as constant outputs would hide a response stuck at OKAY, and the interface document would state the wrong responses.
+     - minor
+     - C0's configuration drops the ``[[allow]]`` of both ports, and *Chinhoyi-PME ports and registers* states C0's responses in its AXI4-Lite section.
+     - C0's sign-off structure check (run 19)
+   * - C5. The first sentence of the change and its rules disagreed on aligned accesses to unused offsets.
+     - A read of 0x50008, a read of a bank's unused offset and a write to ``BANK_INFO`` fell between "an unused address gets an error" and the rules, which give an error only in the unused region and for misaligned addresses.
+     - minor
+     - Only the unused region 0x60000 to 0xFFFFF and misaligned addresses get an error. Every other access keeps B0's OKAY.
+     - ``test=axi_errors``, with each such access and its response and data checked against the reference model
