@@ -83,7 +83,8 @@
       "+test=snapshot",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=axi_errors"
     ]
   },
   "spec": "doc/interface.rst",
