@@ -145,7 +145,7 @@
          int key;
          key = int'(offset - RESULT_COUNT) / 8;
          counter_state[key].clear_b = vif.core_cycle;
-@@ -2591,6 +2634,388 @@
+@@ -2591,6 +2634,389 @@
        check_totals();
      endtask
  
@@ -233,6 +233,7 @@
 +
 +      // Write and read every register at offsets 1, 2 and 3
 +      for (int b = 0; b < NUM_BANKS; b++) begin
++        targets.push_back(bank_address(b, 16'h0000));
 +        targets.push_back(prefix_address(b, 5, 1'b0));
 +        targets.push_back(prefix_address(b, 5, 1'b1));
 +        targets.push_back(prefix_address(b, ERROR_PREFIX, 1'b1));
@@ -534,7 +535,7 @@
      // Main
  
      task automatic run();
-@@ -2623,6 +3048,7 @@
+@@ -2623,6 +3049,7 @@
          "reset_core": run_reset_core();
          "reset_axi": run_reset_axi();
          "reset_pb": run_reset_pb();
