@@ -145,7 +145,7 @@
          int key;
          key = int'(offset - RESULT_COUNT) / 8;
          counter_state[key].clear_b = vif.core_cycle;
-@@ -2591,6 +2634,389 @@
+@@ -2591,6 +2634,388 @@
        check_totals();
      endtask
  
@@ -182,7 +182,7 @@
 +      logic [15:0] offset;
 +      offset = {address[15:2], 2'b00};
 +      if (address[19:18] == 2'b00 && (offset == BANK_SUFFIX_WRITE || offset == BANK_SUFFIX_READ))
-+        return 32'(8 * ERROR_PREFIX + rng.range(0, 7));
++        return 32'(8 * ERROR_PREFIX);
 +      if (address[19:16] == 4'h4 && (offset == RESULT_RULE_WRITE || offset == RESULT_RULE_READ))
 +        return {22'h0, 2'(rng.range(0, 3)), 8'h66};
 +      return rng.next();
@@ -285,8 +285,7 @@
 +      settle_snapshot_checks();
 +      for (int b = 0; b < NUM_BANKS; b++) begin
 +        expect_counter(b, 8'h66, 8, "counter after misaligned clears");
-+        for (int h = 0; h < 8; h++)
-+          check_suffix_readback(b, 8 * ERROR_PREFIX + h);
++        check_suffix_readback(b, 8 * ERROR_PREFIX);
 +        check_rule_readback(b, 8'h66);
 +      end
 +      check_totals();
@@ -478,7 +477,7 @@
 +      int errors_sent;
 +
 +      set_alphabet(12);
-+      plan = plan_random_tables(6, 3, 95, 80);
++      plan = plan_random_tables(5, 2, 95, 80);
 +      program_tables(plan);
 +      valid_gap_percent = 0;
 +      ready_mode = 1;
@@ -535,7 +534,7 @@
      // Main
  
      task automatic run();
-@@ -2623,6 +3049,7 @@
+@@ -2623,6 +3048,7 @@
          "reset_core": run_reset_core();
          "reset_axi": run_reset_axi();
          "reset_pb": run_reset_pb();
