@@ -10,6 +10,10 @@ source checks/steps.sh
 # Testbench, coverage, mutants and the design description on the RTL
 step function signoff run signoff/pme_top.toml --only lock,design,bench,coverage,mutants --out "$logs/signoff-function"
 
+# Revision C0's design description and testbench on the patched sources
+step c0-sources make c0-sources
+step c0-function signoff run signoff/pme_top_c0.toml --only lock,design,bench --out "$logs/signoff-c0-function"
+
 # The three mutants that the benches leave, proved to change no output
 step mutant-proofs make mutant-proofs
 
