@@ -73,3 +73,15 @@ C0_SIGNOFF_FLAGS = $(SIGNOFF_FLAGS)
 c0-signoff:
 	$(MAKE) c0
 	signoff run signoff/pme_top_c0.toml $(C0_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pme_top_c0
+
+# Worst paths of the changed logic on the B0 and the C0 top, each on its sign-off wires
+c0_spef = $(firstword $(wildcard build/signoff/$(1)/parasitics/$(2).spef) build/$(1)/final.spef)
+
+.PHONY: c0-paths
+c0-paths:
+	$(foreach rev,b0 c0,FROM=final BUILD_DIR=build/pme_top_$(rev) SDC_FUNC=$(C0_SDC_FUNC) CORNERS="SS FF" \
+	  PATHS_SPEF_SS=$(call c0_spef,pme_top_$(rev),SS) PATHS_SPEF_FF=$(call c0_spef,pme_top_$(rev),FF) \
+	  PATHS_OUT=$(C0_BUILD)/reports/eco/paths_$(rev).rpt $(C0_SETTINGS) $(pnr) eco/c0_paths.tcl > $(C0_BUILD)/paths_$(rev).log 2>&1 \
+	  || { tail -5 $(C0_BUILD)/paths_$(rev).log; exit 1; };)
+	@echo "B0:"; cat $(C0_BUILD)/reports/eco/paths_b0.rpt
+	@echo "C0:"; cat $(C0_BUILD)/reports/eco/paths_c0.rpt
