@@ -6,9 +6,11 @@ You integrate the top level ``pme_top`` as one hard block in ASAP7.
 It holds four instances of the bank partition ``pme_bank``, one result partition ``pme_result`` and its own logic, and it routes on M1 to M7, so you route over it on M8 and above.
 The slice takes ``core_clk`` at 1.0 GHz, ``axi_clk`` at 500 MHz and ``pb_clk`` at 1.1 GHz, and it is fed from your M8 straps.
 
-Two revisions are delivered.
+Three revisions are delivered.
 A0 is the slice as built by the flow, and B0 is A0 after one ECO round on each routed A0 database, with 10 ps of hold uncertainty and 120 ps of data transition.
 The ECO keeps the outline, pins, power grid, clock tree and scan order, so the outline, pin map, supplies and scan chains below hold for both revisions, and the tables give A0 and B0 side by side wherever a figure differs.
+C0 is B0 with AXI4-Lite error responses, made by a functional ECO on the routed B0 top that keeps B0's partitions as they are.
+What C0 changes for you is in `Revision C0`_, and everything else in this guide holds for C0 as for B0.
 
 This guide goes with release 1.0 of the slice.
 Its figures come from run 18, which ran ``make signoff SIGNOFF_FLAGS=--record`` with 8 threads on a clean clone of commit 7d692ad and an empty build folder, in 81 minutes.
@@ -707,13 +709,29 @@ The first register stage (``u_pass_west``) stands in the west strip beside the i
 Between them the bus runs on M6 over the partitions, with one ``BUFx12f`` repeater a bit in each of the four channels (2,112 in all), so it crosses the die in five segments of about 80 um.
 Your ``pb_clk`` source register must meet the 500 ps input budget and your sink register the 450 ps output budget, both counted from the slice's own ``pb_clk`` register arrival.
 
+Revision C0
+-----------
+
+C0 answers an AXI4-Lite access in the unused region (0x60000 to 0xFFFFF) with DECERR and a misaligned access in a used region with SLVERR, and such an access changes nothing and reads zero.
+*Chinhoyi-PME ports and registers* gives the responses in its AXI4-Lite section.
+Every other access behaves as in B0, with the same handshakes, order and 40-cycle bound.
+If your software reads the identification register at a misaligned address, note that C0 returns zero there where B0 returns the value.
+
+Only the top changes.
+The C0 top is the routed B0 top with 14 cells added and the tie cell of ``axi_bresp`` and ``axi_rresp`` removed, all in the north strip beside the AXI4-Lite slave, and no B0 cell moved.
+The outline, pins, pin map, supplies, clock tree and scan chains are B0's, so the C0 top's LEF and pin file equal B0's, and its chains shift in B0's order (``make REV=c0 layout-checks``).
+C0's constraints are B0's, with 10 ps of hold uncertainty and 120 ps of data transition.
+
+``make views`` writes C0's views of the top alone into ``build/views/c0/pme_top/``.
+The partitions of C0 are B0's, so you take their views from ``build/views/b0/``, and the C0 top's Liberty views were made with them.
+
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views of both revisions at every level, from each level's routed database and GDS.
-A0 comes from ``build/LEVEL/`` and B0 from the ECO's ``build/LEVEL_b0/``, and the views go to ``build/views/REV/LEVEL/``.
+``make views`` writes the hand-off views of every revision, from each level's routed database and GDS.
+A0 comes from ``build/LEVEL/``, B0 from the ECO's ``build/LEVEL_b0/`` and C0's top from ``build/pme_top_c0/``, and the views go to ``build/views/REV/LEVEL/``.
 The target fails on the first level whose database, GDS or constraints are missing and names the file, so a hand-off never goes out short of a level.
-``make views REVISIONS=a0`` builds A0 alone.
+``make views REVISIONS=a0`` builds A0 alone, and ``REVISIONS="a0 b0"`` leaves C0 out.
 The target never routes a level, so you route and sign off first (``make signoff``).
 The top's Liberty and LEF views are made with its partitions' hand-off views of the same revision.
 
