@@ -536,6 +536,8 @@ package pme_bench_pkg;
           request.lost = 1'b1;
           finish_access();
         end else begin
+          // Change each address and the write data as soon as they are taken, so that a slave
+          // that samples them again while the access waits reads or writes another register
           if (request.write_request && !request.address_done && vif.axi_awvalid && vif.axi_awready === 1'b1) begin
             request.address_done = 1'b1;
             request.address_edge = vif.axi_cycle;
@@ -543,11 +545,13 @@ package pme_bench_pkg;
             last_aw_core = vif.core_cycle;
             aw_handshakes++;
             vif.axi_awvalid_next = 1'b0;
+            vif.axi_awaddr_next = request.write_address ^ 20'h4;
             write_accepted(request.write_address, request.write_data);
           end
           if (request.write_request && !request.data_done && vif.axi_wvalid && vif.axi_wready === 1'b1) begin
             request.data_done = 1'b1;
             vif.axi_wvalid_next = 1'b0;
+            vif.axi_wdata_next = ~request.write_data;
           end
           if (request.read_request && !request.read_address_done && vif.axi_arvalid && vif.axi_arready === 1'b1) begin
             request.read_address_done = 1'b1;
@@ -556,6 +560,7 @@ package pme_bench_pkg;
             last_ar_core = vif.core_cycle;
             ar_handshakes++;
             vif.axi_arvalid_next = 1'b0;
+            vif.axi_araddr_next = request.read_address ^ 20'h4;
           end
           if (request.write_request && request.address_done && !request.write_answered && vif.axi_bvalid === 1'b1) begin
             request.write_answered = 1'b1;
@@ -1307,6 +1312,11 @@ package pme_bench_pkg;
       axi_write_and_read(RESULT_BASE | RESULT_RULE_DATA, 32'h600DF00D, RESULT_BASE | RESULT_RULE_DATA, data);
       if (data !== 32'h600DF00D)
         fail($sformatf("read presented with a write to RULE_DATA[0] returned %h, not the new value", data));
+
+      // Check that a read held behind a write keeps the address it was given
+      axi_write_and_read(RESULT_BASE | RESULT_RULE_DATA, 32'h0C0FFEE0, TOP_BASE | TOP_ID, data);
+      if (data !== ID_VALUE)
+        fail($sformatf("ID read held behind a write returned %h", data));
 
       // Read back prefix registers
       for (int b = 0; b < NUM_BANKS; b++) begin
