@@ -1328,8 +1328,8 @@ package pme_bench_pkg;
       end
     endtask
 
-    // Read back every prefix of one bank with two complementary patterns. Each mask is read twice after
-    // writes of other data, to catch a read that also stores the last write data.
+    // Read back every prefix of one bank with two complementary patterns. Each mask and value is read twice
+    // after writes of other data, to catch a read that also stores the last write data.
     task automatic check_prefix_readback(int bank);
       logic [31:0] value_word[$];
       logic [31:0] mask_word[$];
@@ -1351,7 +1351,7 @@ package pme_bench_pkg;
 
         // Read them back
         for (int p = 0; p < tables.num_prefixes; p++)
-          for (int r = 0; r < 3; r++) begin
+          for (int r = 0; r < 4; r++) begin
             logic [31:0] expected;
             bit mask;
             string name;
@@ -1362,7 +1362,7 @@ package pme_bench_pkg;
             if (mask)
               name = "PREFIX_MASK";
             which = "";
-            if (r == 1)
+            if (r % 2 == 1)
               which = " on the second read";
             read_register(prefix_address(bank, p, mask), data);
             if (data !== expected) begin
@@ -1534,9 +1534,33 @@ package pme_bench_pkg;
       check_totals();
       random_strobe = 1'b0;
 
-      // Read back every prefix once in the bench, last, where it changes none of the traffic above
-      if (seed == 1)
-        check_prefix_readback(1);
+      // Read back every prefix of each bank in one of the three seeds, last, where it changes none of the traffic above
+      case (seed)
+        1: check_prefix_readback(1);
+        2: begin
+          check_prefix_readback(0);
+          check_prefix_readback(2);
+          check_rule_addresses();
+        end
+        3: check_prefix_readback(3);
+        default: ;
+      endcase
+    endtask
+
+    // Write rules at pattern 0 and at each pattern with one address bit set, then read them all back.
+    // An address bit that sticks at either value makes two of them share an entry.
+    task automatic check_rule_addresses();
+      int patterns[$];
+      patterns.push_back(0);
+      for (int i = 0; i < 8; i++)
+        patterns.push_back(1 << i);
+      for (int b = 0; b < NUM_BANKS; b++)
+        foreach (patterns[k])
+          write_rule_entry(b, patterns[k], {4{8'(patterns[k]), 8'(b), 16'hA55A}});
+      for (int b = 0; b < NUM_BANKS; b++)
+        foreach (patterns[k])
+          check_rule_readback(b, patterns[k]);
+      $display("[%0.1f ns] rules at %0d patterns of every bank read back", $realtime, patterns.size());
     endtask
 
     task automatic run_boundary();
