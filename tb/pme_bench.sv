@@ -2459,11 +2459,14 @@ package pme_bench_pkg;
       return {8'h3C, 8'(8'h40 + p), 8'(8'h30 + bank), 8'h3E};
     endfunction
 
-    // Every prefix of one bank, each followed by two zero bytes
-    function automatic pme_packet mask_test_packet(int bank);
+    // Every prefix of one bank, each followed by two zero bytes, behind a lead of filler bytes.
+    // Leads 0 to 3 meet every prefix at each of the four alignments.
+    function automatic pme_packet mask_test_packet(int bank, int lead);
       pme_packet packet;
       logic [31:0] value;
       packet = new;
+      repeat (lead)
+        packet.data.push_back(8'h2E);
       for (int p = 0; p < tables.num_prefixes; p++) begin
         value = mask_test_value(bank, p);
         for (int i = 0; i < 4; i++)
@@ -2500,7 +2503,7 @@ package pme_bench_pkg;
       wait_core(8);
       hits_before = hits_total;
       for (int b = 0; b < NUM_BANKS; b++)
-        pending.push_back(mask_test_packet(b));
+        pending.push_back(mask_test_packet(b, 0));
       drain(4000);
       if (hits_total != hits_before)
         fail("bench error: the model found hits with every mask cleared");
@@ -2513,12 +2516,29 @@ package pme_bench_pkg;
           write_register(prefix_address(b, p, 1'b1), 32'hFFFFFFFF);
       end
       for (int b = 0; b < NUM_BANKS; b++)
-        pending.push_back(mask_test_packet(b));
-      drain(4000);
-      if (hits_total - hits_before != NUM_BANKS * tables.num_prefixes)
+        for (int lead = 0; lead < 4; lead++)
+          pending.push_back(mask_test_packet(b, lead));
+      drain(8000);
+      if (hits_total - hits_before != 4 * NUM_BANKS * tables.num_prefixes)
         fail($sformatf("bench error: the model found %0d hits with every mask set", hits_total - hits_before));
-      $display("[%0.1f ns] every prefix matched once its mask was set again", $realtime);
+      $display("[%0.1f ns] every prefix matched at all four alignments once its mask was set again", $realtime);
       check_counters();
+      check_totals();
+      check_snapshot_after_reset();
+    endtask
+
+    // Freeze a full list, reset the core, and check that the copy reads as zero before SNAPSHOT is written again
+    task automatic check_snapshot_after_reset();
+      take_snapshot();
+      settle_snapshot_checks();
+      pulse_core_reset(4);
+      wait_core(8);
+      expect_register(RESULT_BASE | RESULT_SNAPSHOT, 32'h0, "SNAPSHOT after the core reset");
+      for (int e = 0; e < LIST_DEPTH; e++) begin
+        expect_register(RESULT_BASE | 20'(RESULT_SNAP_HIT + 8 * e), 32'h0, "SNAP_HIT after the core reset");
+        expect_register(RESULT_BASE | 20'(RESULT_SNAP_HIT + 8 * e + 4), 32'h0, "SNAP_BANK after the core reset");
+      end
+      $display("[%0.1f ns] snapshot reads zero after the core reset", $realtime);
       check_totals();
     endtask
 
