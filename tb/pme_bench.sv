@@ -2402,6 +2402,25 @@ package pme_bench_pkg;
       check_totals();
       check_masks_cleared();
       check_short_resets();
+      check_reset_sweep();
+    endtask
+
+    // Reset the core for one cycle at each cycle from the last word of the second packet after a reset
+    // until well past its verdict. Some pulse lands while each stage of the result partition holds that
+    // packet's events, whose tag 1 no packet after the reset has, so a stage that keeps one sets STATUS.
+    task automatic check_reset_sweep();
+      for (int delay = 0; delay < 24; delay++) begin
+        for (int k = 0; k < 2; k++)
+          pending.push_back(zero_packet(8, 12'(k)));
+        while (packets_finished < 2)
+          after_core_edge();
+        wait_core(delay);
+        pulse_core_reset(1);
+        wait_core(6);
+        drain(4000);
+        check_totals();
+      end
+      $display("[%0.1f ns] one-cycle core resets swept over 24 cycles after a packet's last word", $realtime);
     endtask
 
     // Reset the core for one or two cycles while bank 2 hits every word, and check that no event of the dropped
