@@ -73,7 +73,7 @@ package pme_bench_pkg;
     int        stall_at_word = -1;
     bit        junk_when_idle = 1'b0;
 
-    // Verdict receiver settings: 0 held high, 1 random gaps, 2 long periods low
+    // Verdict receiver settings: 0 held high, 1 random gaps, 2 long periods low, 3 high only after vd_valid
     int        ready_mode = 0;
     bit        ready_enable = 1'b0;
     int        ready_low_percent = 0;
@@ -465,6 +465,7 @@ package pme_bench_pkg;
         case (ready_mode)
           0: vif.vd_ready_next = 1'b1;
           1: vif.vd_ready_next = !ready_rng.chance(ready_low_percent);
+          3: vif.vd_ready_next = vif.vd_valid === 1'b1 && vif.vd_ready !== 1'b1;
           default: begin
             ready_phase++;
             if (ready_phase >= ready_low_cycles + ready_high_cycles)
@@ -1793,6 +1794,12 @@ package pme_bench_pkg;
       $display("[%0.1f ns] %0d verdicts, at most %0d packets outstanding", $realtime, verdicts_total, outstanding_max);
       if (outstanding_max < HOLD_LEVEL)
         fail($sformatf("the input stopped early: at most %0d packets outstanding", outstanding_max));
+
+      // Raise vd_ready only in the cycle after vd_valid is seen, which a verdict that waits for vd_ready never gets
+      ready_mode = 3;
+      queue_packets(60, 1, 60, 8);
+      drain(8000);
+      $display("[%0.1f ns] %0d verdicts taken with vd_ready raised after vd_valid", $realtime, verdicts_total);
       ready_mode = 0;
       check_counters();
       check_totals();
