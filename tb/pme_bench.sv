@@ -1946,9 +1946,10 @@ package pme_bench_pkg;
           fail("bench error: the snapshot was not frozen inside the long list packet");
         seq = check.seq_high;
 
-        // Later verdicts with other lists
+        // Later verdicts with other lists. The last one is a full list one byte later than the frozen one,
+        // so that every entry of the copy differs from the latest list.
         pending.push_back(list_packet(7, 60, 30));
-        pending.push_back(list_packet(10, 100, 0));
+        pending.push_back(long_list_packet(10, 1, 0));
         drain(8000);
         read_snapshot(check);
         if (int'(check.head[31:16]) != seq)
