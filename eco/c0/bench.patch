@@ -59,7 +59,7 @@
  
    class pme_bench;
  
-@@ -560,18 +565,23 @@
+@@ -566,18 +571,23 @@
            if (request.write_request && request.address_done && !request.write_answered && vif.axi_bvalid === 1'b1) begin
              request.write_answered = 1'b1;
              vif.axi_bready_next = 1'b0;
@@ -89,7 +89,7 @@
              request.read_data = vif.axi_rdata;
            end
            if ((!request.write_request || request.write_answered) && (!request.read_request || request.read_answered)) begin
-@@ -631,12 +641,45 @@
+@@ -637,12 +647,45 @@
          fail($sformatf("access to %h answered after %0d axi_clk cycles", address, cycles));
      endfunction
  
@@ -136,7 +136,7 @@
        if (address[19:18] == 2'b00) begin
          if (offset < 16'h0200) begin
            int p;
-@@ -706,7 +749,7 @@
+@@ -712,7 +755,7 @@
            events[i].open = 1'b0;
            events[i].b_cycle = vif.core_cycle;
          end
@@ -145,7 +145,7 @@
          int key;
          key = int'(offset - RESULT_COUNT) / 8;
          counter_state[key].clear_b = vif.core_cycle;
-@@ -2591,6 +2634,388 @@
+@@ -2672,6 +2715,388 @@
        check_totals();
      endtask
  
@@ -534,7 +534,7 @@
      // Main
  
      task automatic run();
-@@ -2623,6 +3048,7 @@
+@@ -2704,6 +3129,7 @@
          "reset_core": run_reset_core();
          "reset_axi": run_reset_axi();
          "reset_pb": run_reset_pb();
