@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Proofs that the three surviving mutants change no output
+# Proofs that mutant survivors and unread logic change no output
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -118,6 +118,10 @@ prove rule_enable rule_enable "$reads" "$reads"
 
 # Rule fields as the hit list reads them
 prove hit_fields hit_fields "read_verilog rtl/pme_hit_list.v" "read_verilog rtl/pme_hit_list.v"
+
+# Window prefix entry 7, which no lane writes, and the same window reading it for lane 0
+sed 's/tag_prefix\[8\*lookup_lane+6\]/tag_prefix[8*lookup_lane+7]/' rtl/pme_bank_window.v > "$out/mutants/pme_bank_window_entry.v"
+prove tag_prefix_entry tag_prefix_entry "read_verilog rtl/pme_bank_window.v" "read_verilog $out/mutants/pme_bank_window_entry.v"
 
 if [ $status -eq 0 ]; then
   echo "proofs: PASS, $proved proofs hold and $refuted self-tests fail"
