@@ -123,6 +123,12 @@ prove hit_fields hit_fields "read_verilog rtl/pme_hit_list.v" "read_verilog rtl/
 sed 's/tag_prefix\[8\*lookup_lane+6\]/tag_prefix[8*lookup_lane+7]/' rtl/pme_bank_window.v > "$out/mutants/pme_bank_window_entry.v"
 prove tag_prefix_entry tag_prefix_entry "read_verilog rtl/pme_bank_window.v" "read_verilog $out/mutants/pme_bank_window_entry.v"
 
+# History valid bytes of the window without their reset, with the suffix compare
+sed "s/history_valid\[depth\] <= 4'd0;/history_valid[depth] <= history_valid[depth];/; s/^module pme_bank_window\b/module pme_bank_window_mutant/" \
+  rtl/pme_bank_window.v > "$out/mutants/pme_bank_window_history.v"
+reads="read_verilog rtl/pme_bank_window.v rtl/pme_suffix_compare.v $out/mutants/pme_bank_window_history.v"
+prove history_reset history_reset "$reads" "$reads"
+
 if [ $status -eq 0 ]; then
   echo "proofs: PASS, $proved proofs hold and $refuted self-tests fail"
 else
