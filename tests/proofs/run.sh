@@ -129,6 +129,12 @@ sed "s/history_valid\[depth\] <= 4'd0;/history_valid[depth] <= history_valid[dep
 reads="read_verilog rtl/pme_bank_window.v rtl/pme_suffix_compare.v $out/mutants/pme_bank_window_history.v"
 prove history_reset history_reset "$reads" "$reads"
 
+# Alignment decode of the bank's registers that ignores address bit 1
+sed "s/aligned = request_addr\[1:0\] == 2'd0;/aligned = {1'b0, request_addr[0]} == 2'd0;/; s/^module pme_bank_regs\b/module pme_bank_regs_mutant/" \
+  rtl/pme_bank_regs.v > "$out/mutants/pme_bank_regs_aligned.v"
+reads="read_verilog rtl/pme_bank_regs.v $out/mutants/pme_bank_regs_aligned.v"
+prove aligned_request aligned_request "$reads" "$reads"
+
 if [ $status -eq 0 ]; then
   echo "proofs: PASS, $proved proofs hold and $refuted self-tests fail"
 else
