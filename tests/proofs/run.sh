@@ -135,6 +135,16 @@ sed "s/aligned = request_addr\[1:0\] == 2'd0;/aligned = {1'b0, request_addr[0]} 
 reads="read_verilog rtl/pme_bank_regs.v $out/mutants/pme_bank_regs_aligned.v"
 prove aligned_request aligned_request "$reads" "$reads"
 
+# Read enable of one counter file held high, with the result registers that take the counts
+sed "s/\.rd_enable (read_high),/.rd_enable (read_high | (BANK == 2'd1)),/; s/^module pme_counters\b/module pme_counters_mutant/" \
+  rtl/pme_counters.v > "$out/mutants/pme_counters_read.v"
+reads="read_verilog -lib rtl/pme_sram_128x64_2p.v
+read_verilog rtl/pme_counters.v $out/mutants/pme_counters_read.v
+proc
+expose -evert pme_counters pme_counters_mutant
+read_verilog rtl/pme_result_regs.v rtl/pme_reg_bridge.v"
+prove count_read count_read "$reads" "$reads"
+
 if [ $status -eq 0 ]; then
   echo "proofs: PASS, $proved proofs hold and $refuted self-tests fail"
 else
