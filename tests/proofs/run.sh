@@ -46,11 +46,11 @@ SCRIPT
   yosys -q -l "$out/$name/model.log" "$out/$name/model.ys" > /dev/null 2>&1
 }
 
-# Prove the model with the constraints folded into its outputs
+# Prove the model with the constraints folded into its outputs, by default with dprove
 solve() {
-  local name=$1
-  timeout 1200 yosys-abc -c "read_aiger $out/$name/model.aig; fold; strash; dprove" > "$out/$name/abc.log" 2>&1
-  if grep -q "^Networks are equivalent" "$out/$name/abc.log"; then
+  local name=$1 engine=${2:-dprove}
+  timeout 1200 yosys-abc -c "read_aiger $out/$name/model.aig; fold; strash; $engine" > "$out/$name/abc.log" 2>&1
+  if grep -q "^Networks are equivalent\|^Property proved" "$out/$name/abc.log"; then
     echo proved
   elif grep -q "was asserted in frame" "$out/$name/abc.log"; then
     echo "disproved: $(grep -m1 -o 'Output [0-9]* of miter .* was asserted in frame [0-9]*' "$out/$name/abc.log")"
@@ -60,8 +60,9 @@ solve() {
 }
 
 # Run a proof, which must hold, and its self-test, which must fail
+# An engine given as a fifth argument replaces dprove for the proof alone.
 prove() {
-  local name=$1 top=$2 reads=$3 damaged_reads=$4 result
+  local name=$1 top=$2 reads=$3 damaged_reads=$4 engine=${5:-dprove} result
   echo "proofs: $name"
   rm -rf "$out/$name" "$out/$name-self-test"
   mkdir -p "$out/$name" "$out/$name-self-test"
@@ -70,7 +71,7 @@ prove() {
     status=1
     return
   fi
-  result=$(solve "$name")
+  result=$(solve "$name" "$engine")
   if [ "$result" == proved ]; then
     echo "proofs: PASS $name, proved"
     proved=$((proved + 1))
@@ -144,6 +145,13 @@ proc
 expose -evert pme_counters pme_counters_mutant
 read_verilog rtl/pme_result_regs.v rtl/pme_reg_bridge.v"
 prove count_read count_read "$reads" "$reads"
+
+# Verdict FIFO entry 4 written also when the store is full, behind the ingress
+# The proof needs an invariant over the packet count, which dprove does not find, so it runs PDR.
+sed "s/if (push & ~store_full & (write_pointer == INDEX))/if (push \& ~(store_full \& (INDEX != 3'd4)) \& (write_pointer == INDEX))/; s/^module pme_verdict_fifo\b/module pme_verdict_fifo_mutant/" \
+  rtl/pme_verdict_fifo.v > "$out/mutants/pme_verdict_fifo_full.v"
+reads="read_verilog rtl/pme_ingress.v rtl/pme_verdict_fifo.v $out/mutants/pme_verdict_fifo_full.v"
+prove store_full store_full "$reads" "$reads" "scorr; pdr"
 
 if [ $status -eq 0 ]; then
   echo "proofs: PASS, $proved proofs hold and $refuted self-tests fail"
