@@ -146,6 +146,17 @@ expose -evert pme_counters pme_counters_mutant
 read_verilog rtl/pme_result_regs.v rtl/pme_reg_bridge.v"
 prove count_read count_read "$reads" "$reads"
 
+# Check done of bank 3 held at 0, with the banks' done and tags alike
+# The mutation check reads the lost reset after the reset and the load are merged into one
+# AND, so the copy loads 0 in every cycle as the mutated netlist does.
+sed "s/check_done <= lookup_done;/check_done <= lookup_done \& (BANK != 2'd3);/; s/^module pme_rule_lookup\b/module pme_rule_lookup_mutant/" \
+  rtl/pme_rule_lookup.v > "$out/mutants/pme_rule_lookup_done.v"
+reads="read_verilog -lib rtl/pme_sram_256x128.v
+read_verilog rtl/pme_rule_lookup.v $out/mutants/pme_rule_lookup_done.v
+proc
+expose -evert pme_rule_lookup pme_rule_lookup_mutant"
+prove done_reset done_reset "$reads" "$reads"
+
 # Verdict FIFO entry 4 written also when the store is full, behind the ingress
 # The proof needs an invariant over the packet count, which dprove does not find, so it runs PDR.
 sed "s/if (push & ~store_full & (write_pointer == INDEX))/if (push \& ~(store_full \& (INDEX != 3'd4)) \& (write_pointer == INDEX))/; s/^module pme_verdict_fifo\b/module pme_verdict_fifo_mutant/" \
