@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Proofs that the three surviving mutants change no output
+# Proofs that mutant survivors and unread logic change no output
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -46,11 +46,11 @@ SCRIPT
   yosys -q -l "$out/$name/model.log" "$out/$name/model.ys" > /dev/null 2>&1
 }
 
-# Prove the model with the constraints folded into its outputs
+# Prove the model with the constraints folded into its outputs, by default with dprove
 solve() {
-  local name=$1
-  timeout 1200 yosys-abc -c "read_aiger $out/$name/model.aig; fold; strash; dprove" > "$out/$name/abc.log" 2>&1
-  if grep -q "^Networks are equivalent" "$out/$name/abc.log"; then
+  local name=$1 engine=${2:-dprove}
+  timeout 1200 yosys-abc -c "read_aiger $out/$name/model.aig; fold; strash; $engine" > "$out/$name/abc.log" 2>&1
+  if grep -q "^Networks are equivalent\|^Property proved" "$out/$name/abc.log"; then
     echo proved
   elif grep -q "was asserted in frame" "$out/$name/abc.log"; then
     echo "disproved: $(grep -m1 -o 'Output [0-9]* of miter .* was asserted in frame [0-9]*' "$out/$name/abc.log")"
@@ -60,8 +60,9 @@ solve() {
 }
 
 # Run a proof, which must hold, and its self-test, which must fail
+# An engine given as a fifth argument replaces dprove for the proof alone.
 prove() {
-  local name=$1 top=$2 reads=$3 damaged_reads=$4 result
+  local name=$1 top=$2 reads=$3 damaged_reads=$4 engine=${5:-dprove} result
   echo "proofs: $name"
   rm -rf "$out/$name" "$out/$name-self-test"
   mkdir -p "$out/$name" "$out/$name-self-test"
@@ -70,7 +71,7 @@ prove() {
     status=1
     return
   fi
-  result=$(solve "$name")
+  result=$(solve "$name" "$engine")
   if [ "$result" == proved ]; then
     echo "proofs: PASS $name, proved"
     proved=$((proved + 1))
@@ -118,6 +119,50 @@ prove rule_enable rule_enable "$reads" "$reads"
 
 # Rule fields as the hit list reads them
 prove hit_fields hit_fields "read_verilog rtl/pme_hit_list.v" "read_verilog rtl/pme_hit_list.v"
+
+# Window prefix entry 7, which no lane writes, and the same window reading it for lane 0
+sed 's/tag_prefix\[8\*lookup_lane+6\]/tag_prefix[8*lookup_lane+7]/' rtl/pme_bank_window.v > "$out/mutants/pme_bank_window_entry.v"
+prove tag_prefix_entry tag_prefix_entry "read_verilog rtl/pme_bank_window.v" "read_verilog $out/mutants/pme_bank_window_entry.v"
+
+# History valid bytes of the window without their reset, with the suffix compare
+sed "s/history_valid\[depth\] <= 4'd0;/history_valid[depth] <= history_valid[depth];/; s/^module pme_bank_window\b/module pme_bank_window_mutant/" \
+  rtl/pme_bank_window.v > "$out/mutants/pme_bank_window_history.v"
+reads="read_verilog rtl/pme_bank_window.v rtl/pme_suffix_compare.v $out/mutants/pme_bank_window_history.v"
+prove history_reset history_reset "$reads" "$reads"
+
+# Alignment decode of the bank's registers that ignores address bit 1
+sed "s/aligned = request_addr\[1:0\] == 2'd0;/aligned = {1'b0, request_addr[0]} == 2'd0;/; s/^module pme_bank_regs\b/module pme_bank_regs_mutant/" \
+  rtl/pme_bank_regs.v > "$out/mutants/pme_bank_regs_aligned.v"
+reads="read_verilog rtl/pme_bank_regs.v $out/mutants/pme_bank_regs_aligned.v"
+prove aligned_request aligned_request "$reads" "$reads"
+
+# Read enable of one counter file held high, with the result registers that take the counts
+sed "s/\.rd_enable (read_high),/.rd_enable (read_high | (BANK == 2'd1)),/; s/^module pme_counters\b/module pme_counters_mutant/" \
+  rtl/pme_counters.v > "$out/mutants/pme_counters_read.v"
+reads="read_verilog -lib rtl/pme_sram_128x64_2p.v
+read_verilog rtl/pme_counters.v $out/mutants/pme_counters_read.v
+proc
+expose -evert pme_counters pme_counters_mutant
+read_verilog rtl/pme_result_regs.v rtl/pme_reg_bridge.v"
+prove count_read count_read "$reads" "$reads"
+
+# Check done of bank 3 held at 0, with the banks' done and tags alike
+# The mutation check reads the lost reset after the reset and the load are merged into one
+# AND, so the copy loads 0 in every cycle as the mutated netlist does.
+sed "s/check_done <= lookup_done;/check_done <= lookup_done \& (BANK != 2'd3);/; s/^module pme_rule_lookup\b/module pme_rule_lookup_mutant/" \
+  rtl/pme_rule_lookup.v > "$out/mutants/pme_rule_lookup_done.v"
+reads="read_verilog -lib rtl/pme_sram_256x128.v
+read_verilog rtl/pme_rule_lookup.v $out/mutants/pme_rule_lookup_done.v
+proc
+expose -evert pme_rule_lookup pme_rule_lookup_mutant"
+prove done_reset done_reset "$reads" "$reads"
+
+# Verdict FIFO entry 4 written also when the store is full, behind the ingress
+# The proof needs an invariant over the packet count, which dprove does not find, so it runs PDR.
+sed "s/if (push & ~store_full & (write_pointer == INDEX))/if (push \& ~(store_full \& (INDEX != 3'd4)) \& (write_pointer == INDEX))/; s/^module pme_verdict_fifo\b/module pme_verdict_fifo_mutant/" \
+  rtl/pme_verdict_fifo.v > "$out/mutants/pme_verdict_fifo_full.v"
+reads="read_verilog rtl/pme_ingress.v rtl/pme_verdict_fifo.v $out/mutants/pme_verdict_fifo_full.v"
+prove store_full store_full "$reads" "$reads" "scorr; pdr"
 
 if [ $status -eq 0 ]; then
   echo "proofs: PASS, $proved proofs hold and $refuted self-tests fail"
