@@ -91,3 +91,19 @@ pme_top_b0,setup_slack_ns,0.06594
 pme_top_b0,synth_cells,4000
 pme_top_b0,timed_endpoints,8240
 pme_top_b0,wire_length_um,364372
+pme_top_c0,bench_throughput_mwps,1000
+pme_top_c0,bench_verdict_latency_cycles,17
+pme_top_c0,cell_area_um2,2162.36
+pme_top_c0,core_area_um2,109827
+pme_top_c0,die_area_um2,111285
+pme_top_c0,eco_changed_pct,0.0915695
+pme_top_c0,excepted_endpoints,20
+pme_top_c0,exceptions,10
+pme_top_c0,hold_slack_ns,0.011307
+pme_top_c0,max_delays_ns,13.909
+pme_top_c0,period_ns,1
+pme_top_c0,power_mw,154.095
+pme_top_c0,setup_slack_ns,0.065917
+pme_top_c0,synth_cells,4011
+pme_top_c0,timed_endpoints,8248
+pme_top_c0,wire_length_um,364428
