@@ -5,7 +5,7 @@ Each row is one run that decided something, with its record.
 Timing is at SS (0.63 V, 100 C) with scan flops, clock gates, 5% OCV, 10% on the SRAMs and the specification's uncertainty.
 Runs 01 to 06 stop at placement: their timing is on ideal clocks and placement parasitics, hold is the worst hold slack at SS, and overflow and DRC are not measured.
 Run 07 gives sign-off's figures on the routed layouts: propagated clocks, extracted parasitics, setup at SS and hold at the worst of SS, TT and FF, and the router's markers.
-Runs 13 and 14 give the flow's own final reports (hold at FF), run 16 sign-off's figures on B0 layouts built with 4 threads, and runs 17 and 18 sign-off's figures of A0 and B0 from clean rebuilds, with B0's 10 ps of hold uncertainty in the B0 rows.
+Runs 13 and 14 give the flow's own final reports (hold at FF), run 16 sign-off's figures on B0 layouts built with 4 threads, runs 17 and 18 sign-off's figures of A0 and B0 from clean rebuilds, with B0's 10 ps of hold uncertainty in the B0 rows, and run 19 those of A0, B0 and C0, with B0's constraints in the C0 row.
 Overflow is counted after the global route's repair from run 13 on.
 
 .. list-table::
@@ -439,6 +439,83 @@ Overflow is counted after the global route's repair from run 13 on.
      - 2,161.4
      - `18 Delay cells for the top's hold repair, and release 1.0`_
 
+   * - 19
+     - bank
+     - signed off
+     - +30.1
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 5,048.9
+     - `19 Revision C0, and release 1.1`_
+
+   * - 19
+     - result
+     - signed off
+     - +34.9
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 3,224.6
+     - `19 Revision C0, and release 1.1`_
+
+   * - 19
+     - top
+     - signed off, open
+     - +65.9
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 2,145.3
+     - `19 Revision C0, and release 1.1`_
+
+   * - 19
+     - bank B0
+     - signed off
+     - +26.7
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 5,061.8
+     - `19 Revision C0, and release 1.1`_
+
+   * - 19
+     - result B0
+     - signed off
+     - +34.8
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 3,227.2
+     - `19 Revision C0, and release 1.1`_
+
+   * - 19
+     - top B0
+     - signed off, open
+     - +65.9
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 2,161.4
+     - `19 Revision C0, and release 1.1`_
+
+   * - 19
+     - top C0
+     - signed off, open
+     - +65.9
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 2,162.4
+     - `19 Revision C0, and release 1.1`_
+
 .. _01 Synthesis and sizing: 01_synthesis_sizing.rst
 .. _02 First placement of every level: 02_first_placement.rst
 .. _03 Bench on the RTL as the mutation run reads it: 03_mutation_read.rst
@@ -457,3 +534,4 @@ Overflow is counted after the global route's repair from run 13 on.
 .. _16 B0 ECO at every level: 16_b0_eco.rst
 .. _17 Closure of A0, B0, and the whole rebuild: 17_closure_rebuild.rst
 .. _18 Delay cells for the top's hold repair, and release 1.0: 18_release.rst
+.. _19 Revision C0, and release 1.1: 19_c0_release.rst
