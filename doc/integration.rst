@@ -12,11 +12,11 @@ The ECO keeps the outline, pins, power grid, clock tree and scan order, so the o
 C0 is B0 with AXI4-Lite error responses, made by a functional ECO on the routed B0 top that keeps B0's partitions as they are.
 What C0 changes for you is in `Revision C0`_, and everything else in this guide holds for C0 as for B0.
 
-This guide goes with release 1.0 of the slice.
-Its figures come from run 18, which ran ``make signoff SIGNOFF_FLAGS=--record`` with 8 threads on a clean clone of commit 7d692ad and an empty build folder, in 81 minutes.
-It routed and signed off every level of A0, then built B0 by the ECO round on each routed A0 level and signed it off, and then ran the project's own checks on both revisions.
-The hand-off views, their sizes and the read-back check in `Hand-off views`_ come from ``make views`` at commit cef2fd4 on run 18's layouts, and the own checks' results from ``make layout-checks`` at the same commit on the same build.
-The commits between 7d692ad and cef2fd4 change only the own checks and the name of the make variable that selects the revision (``REV``).
+This guide goes with release 1.1 of the slice.
+Its figures come from run 19, which ran ``make signoff C0_SIGNOFF_FLAGS=--record`` with 8 threads on a clean clone of commit b128439 and an empty build folder, in 151 minutes.
+It routed and signed off every level of A0, built B0 by the ECO round on each routed A0 level and signed it off, built C0's top by its change on the routed B0 top and signed it off, and then ran the project's own checks on all three revisions.
+Every A0 and B0 layout of run 19 is the same, byte for byte in its final DEF, as in run 18 (release 1.0), so the figures below that name run 18 hold for run 19 too.
+The hand-off views, their sizes and the read-back check in `Hand-off views`_ come from ``make views`` at commit cef2fd4 on run 18's layouts, and C0's from ``make views`` on C0's layout, which is the same in the build it was made in and in run 19.
 What you see at the ports and registers is specified in *Chinhoyi-PME ports and registers*, and the floorplan, clocking and budgets are derived in the *Chinhoyi-PME plan*.
 
 Outline
@@ -696,7 +696,7 @@ In functional mode both are 0.
      - 1,062
 
 The lengths are those that the stitching step of each level reports in run 18 (``build/LEVEL/scan_chains.txt``), unchanged from run 17.
-The scan shift of ``make layout-checks`` shifted through every chain at these lengths in the routed netlists of both revisions, and the floorplan check traced the same chains on the B0 layouts of every level.
+The scan shift of ``make layout-checks`` shifted through every chain at these lengths in the routed netlists of all three revisions in run 19, the floorplan check traced the same chains on the B0 layouts of every level, and the chain order of C0's top equals B0's.
 A load takes the longest chain's length times 10 ns, 1,468 × 10 ns = 14.7 us, and the ``pb_clk`` chain can't be split, since that clock has one chain.
 Each chain's scan input and output are ports of the slice, and ``scan_en`` reaches every partition.
 The budgets of the scan ports are in `Port budgets`_.
@@ -882,10 +882,10 @@ The reference pins in the top's written SDC arrive within 3.7 ps of the sign-off
 Open items
 ----------
 
-Release 1.0 delivers A0 and B0 from run 18, and neither revision is signed off in full at the top.
-In run 18 the bank and the result partition give SIGNOFF PASS in A0 and in B0, also under the sign-off's release bars, which allow nothing open.
-The top stands at SIGNOFF OPEN in both revisions, on its ir and drc checks alone, which are faults of the sign-off command and are listed in ``signoff/pending`` with reasons that begin with ``tool:``.
-``make flat-ir`` stands in for the ir check and ``make nested-pins`` for the drc check, and both pass on A0 and B0.
+Release 1.1 delivers A0, B0 and C0 from run 19, and no revision is signed off in full at the top.
+In run 19 the bank and the result partition give SIGNOFF PASS in A0 and in B0, and in run 18 they passed the sign-off's release bars too, which allow nothing open.
+The top stands at SIGNOFF OPEN in all three revisions, on its ir and drc checks alone, which are faults of the sign-off command and are listed in ``signoff/pending`` with reasons that begin with ``tool:``.
+``make flat-ir`` stands in for the ir check and ``make nested-pins`` for the drc check, and both pass on A0, B0 and C0.
 
 .. list-table::
    :header-rows: 1
@@ -893,18 +893,22 @@ The top stands at SIGNOFF OPEN in both revisions, on its ir and drc checks alone
    * - Level
      - A0
      - B0
+     - C0
    * - ``pme_bank``
      - SIGNOFF PASS, setup +30.1 ps at SS, hold +11.7 ps at FF
      - SIGNOFF PASS, setup +26.7 ps, hold +10.3 ps, 0.93% of the instances added or resized, none moved
+     - B0's
    * - ``pme_result``
      - SIGNOFF PASS, setup +34.9 ps, hold +12.7 ps
      - SIGNOFF PASS, setup +34.8 ps, hold +7.7 ps, 0.35% added or resized, 0.014% moved
+     - B0's
    * - ``pme_top``
      - SIGNOFF OPEN (ir, drc), setup +65.9 ps, hold +7.9 ps
      - SIGNOFF OPEN (ir, drc), setup +65.9 ps, hold +11.3 ps, 1.72% added or resized, none moved
+     - SIGNOFF OPEN (ir, drc), setup +65.9 ps, hold +11.3 ps, 14 cells added and 1 removed (0.092%), none moved or resized
 
-The slacks are the sign-off's worst in ``func``, each revision with its own hold uncertainty (5 ps in A0, 10 ps in B0).
-The B0 runs also passed the frozen check, which holds the ECO to at most 4% of the instances added or resized and 2% moved.
+The slacks are the sign-off's worst in ``func``, each revision with its own hold uncertainty (5 ps in A0, 10 ps in B0 and C0).
+The B0 runs also passed the frozen check, which holds the ECO to at most 4% of the instances added or resized and 2% moved, and C0's passed it with B0's top as its start, placement frozen and the tie cell of the response ports as the only exception.
 The top's B0 round added 276 cells and resized one, and its worst data transition at SS is 82.9 ps against B0's 120 ps.
 
 Hold buffers take 4.27% of the top's cell area in A0 (1,273 cells, 91.7 um²) and 4.98% in B0 (1,548 cells, 107.7 um²), against the specification's limit of under 8%.
@@ -915,20 +919,25 @@ Since run 18 the top's hold repair may use the kit's delay cells ``HB1xp67`` to 
 
    * - Item
      - Revision
-     - Figure in run 18
+     - Figure in runs 18 and 19
      - Cause, and what stands in
    * - The top's static IR drop in the sign-off
-     - A0 and B0
+     - A0, B0 and C0
      - 3.82% on ``VDD`` and 4.30% on ``VSS`` against 1.2%, at ``u_result``
      - The check puts each partition's whole power on one node at the instance's centre, a fault of the command. ``make flat-ir`` stands in (see `Supplies and IR drop`_)
    * - The top's DRC rule M4.W.3
-     - A0 and B0
-     - 2,836 markers
-     - The top's DRC draws the SRAMs nested in the partitions' GDS without their LEF pins, so the partitions' via landings on the SRAM supply rails stand alone, a fault of the command. ``make nested-pins`` stands in, and it finds every one of the 2,836 markers on an SRAM supply pin in both revisions. The partitions' own DRC passes in both revisions
+     - A0, B0 and C0
+     - 2,836 markers in the 232 windows that the check draws
+     - The top's DRC draws the SRAMs nested in the partitions' GDS without their LEF pins, so the partitions' via landings on the SRAM supply rails stand alone, a fault of the command. ``make nested-pins`` stands in, and it finds every one of the 2,836 markers on an SRAM supply pin in every revision. The partitions' own DRC passes in A0 and B0
    * - Timing views extracted without coupling capacitance
      - A0 and B0
      - about 1 ps of the bank's insertion delay at SS
      - The session that writes the Liberty views hands the timer no couplings (none in the bank's SS session, against 350,086 in its SPEF). The netlist and SPEF carry them, so time the slice from those where the margin matters
 
-``make layout-checks`` at commit cef2fd4 on run 18's build passed 22 of 22 steps on A0, the self-tests included, and ``make REV=b0 layout-checks`` passed 12 of 12 on B0.
+The sign-off's drc does not check the whole die.
+On ASAP7 it runs the deck on a random sample of the die's 10 um windows, 37 of the 182 windows of each partition and 232 of the top's 1,160, in every revision, and its report says so.
+Four other draws on run 18's layouts (``--seed`` 11 to 14) found no judged marker at either partition in A0 or B0, and at the top only the known M4.W.3 class, 3,606, 2,664, 3,024 and 2,886 markers, every one on a nested SRAM supply pin.
+Over the five draws, 96 of the bank's 182 windows, 89 of the result partition's 182 and 576 (574 in B0) of the top's 1,160 were checked at least once.
+
+In run 19 ``make layout-checks`` passed 22 of 22 steps on A0, the self-tests included, ``make REV=b0 layout-checks`` 12 of 12 on B0, and ``make REV=c0 layout-checks`` 15 of 15 on C0, the chain order against B0 and its self-test included.
 Their steps are the scan shift through all 24 chains of the routed slice, flat timing across the levels, the floorplan and cell targets of every level, the partitions' clock insertion delays, the SRAM power, the nested SRAM pins and the flat IR drop.
