@@ -30,7 +30,7 @@ The figures below come from run 19 unless a row names another run.
 | Verdict latency | at most 20 cycles | 17 cycles | the same RTL | 17 cycles | bench `test=workload`, every sign-off run |
 | AXI4-Lite responses | C0: DECERR in the unused region, SLVERR when misaligned, no effect and zero data | every response OKAY | every response OKAY | as specified | bench `test=axi_errors` on C0 |
 | Setup at SS, 1.0 GHz, routed | met | bank +30.1 ps, result +34.9 ps, top +65.9 ps; flat +59.8 ps | bank +26.7 ps, result +34.8 ps, top +65.9 ps; flat +59.3 ps | top +65.9 ps; flat +59.3 ps | [runs/19](runs/19_c0_release.rst) |
-| Hold at SS, TT and FF | met with A0's 5 ps and B0's 10 ps of uncertainty | bank +11.7 ps, result +12.7 ps, top +7.9 ps; flat +7.7 ps at FF | bank +10.3 ps, result +7.7 ps, top +11.3 ps; flat +7.7 ps at FF | top +11.3 ps; flat +7.7 ps at FF | [runs/19](runs/19_c0_release.rst) |
+| Hold at SS, TT and FF | met with A0's 5 ps and B0's 10 ps of uncertainty (C0 as B0) | bank +11.7 ps, result +12.7 ps, top +7.9 ps; flat +7.7 ps at FF | bank +10.3 ps, result +7.7 ps, top +11.3 ps; flat +7.7 ps at FF | top +11.3 ps; flat +7.7 ps at FF | [runs/19](runs/19_c0_release.rst) |
 | Max transition on data | 180 ps (A0), 120 ps (B0, C0) | worst 146.3 ps (bank) | worst 108.3 ps (bank), 82.9 ps (top) | top 82.9 ps | [runs/19](runs/19_c0_release.rst) |
 | Clock transition | 100 ps, clock pins 60 ps at TT | met at every level | met at every level | met | [runs/19](runs/19_c0_release.rst) |
 | ECO changes | B0: at most 4% added or resized, 2% moved, against A0; C0: at most 1% added, resized or removed, against B0 | | bank 0.93% and 0%, result 0.35% and 0.014%, top 1.72% and 0% | top 14 added, 1 removed, 0 resized, 0 moved (0.092%) | [runs/19](runs/19_c0_release.rst) |
