@@ -229,7 +229,7 @@ At the top every draw found only the known M4.W.3 class, the same count in A0 an
 The mutation check was run once with ``--seed 11`` at each level (A0, since B0 has the same RTL) and passed its bars: 28 of 30 and 19 of 20 at the bank, 26 of 30 and 19 of 20 at the result partition, 28 of 30 and 18 of 20 at the top.
 Of its 12 survivors, five change no output and are now proved in ``tests/proofs`` (``history_reset``, ``aligned_request``, ``count_read``, ``store_full`` and ``done_reset``), and seven could change an output and got tests in the bench: a second read of every prefix value (bank 24), prefix hits at all four alignments in every bank (top 3), AXI4-Lite addresses and data moved off after each handshake (top 93), rules read back at one-hot pattern numbers (result 6), the snapshot read after a core reset (result 11), a verdict receiver that raises ``vd_ready`` only after it sees ``vd_valid`` (result 28), and the last list of each snapshot round shifted by one byte (result 94).
 Result mutant 20 (bank 3's ``check_done`` without reset) survived its test, a one-cycle core reset swept over the 24 cycles after a packet, since the four banks' done events arrive alike, and ``done_reset`` proves it changes no output under that condition.
-Two proofs rest on an environment that they assume: the banks' done events alike (``done_reset``) and word-aligned accesses at the bank (``aligned_request``, which the interface asks of A0 and B0 and C0's bridge enforces).
+Three proofs rest on an environment that they assume: the banks' done events alike (``done_reset``), word-aligned accesses at the bank (``aligned_request``, which the interface asks of A0 and B0 and C0's bridge enforces), and one verdict for each counted packet behind the ingress hold (``store_full``).
 With the new tests, seed 11 leaves 29 of 30 and 19 of 20 caught at the bank, 29 of 30 and 20 of 20 at the result partition, and 29 of 30 and 19 of 20 at the top, every survivor proved.
 
 Synthesis of the bank warns that ``u_window.tag_prefix[7]`` is read without a driver and that an unknown value may reach the bank registers (SV-295, WIR-001).

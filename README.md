@@ -68,7 +68,7 @@ Open:
 - The sign-off's drc checks a sample of each die's 10 um windows, not the whole die: 37 of a partition's 182 windows and 232 of the top's 1,160. Four other draws on run 18's layouts (`--seed` 11 to 14) found no judged marker at either partition, and at the top only the M4.W.3 class (3,606, 2,664, 3,024 and 2,886 markers, the same in A0 and B0, every one on a nested SRAM supply pin). Over the five draws 96 of the bank's windows, 89 of the result partition's and 576 of the top's were checked at least once, so the others have never been checked by the kit's deck ([runs/19](runs/19_c0_release.rst)).
 - R20 of the third design review (the result partition's verdict and scan pins are not held to the logic column): held there, the placement changed and global routing overflowed by 3 tracks, so the constraint was not kept.
 - The B0 and C0 sign-off configurations can't restate B0's 10 ps and 120 ps, since the locked limits already set A0's values and a configuration can only add to them; B0's constraints carry them, and the slack and electrical checks time those.
-- Weaknesses: the partitions' `.latency` files give the clock insertion delay with an ideal edge at the clock pin, about 11 ps below sign-off's figure, because the views are written without the driving cells; the Liberty views' clock-tree arcs take the real slew, and the integration guide says which to use. The hand-off SDC of the bank fixes its port budgets to the register that the layout tool's timer found nearest the mean clock arrival, which arrives 10.1 ps after the sign-off's choice, so read back in OpenSTA the bank's setup is +22.0 ps where sign-off gives +30.1 ps. The bank and the result partition route globally on a 15% cut, and the top too, where the platform keeps a quarter; detailed routing clears each with no marker. The sign-off's mutation check still lists the proved mutants as survivors, since it does not read the proofs. Two proofs rest on an environment that the top gives but that is assumed, not derived: the four banks' done events arrive alike (`done_reset`) and a bank sees only aligned accesses (`aligned_request`, which C0's bridge guarantees and A0 and B0 leave to software). Run 19's sign-off ran the testbench as it stood at commit b128439; the tests added after it were run by the sign-off's function checks on the same layouts ([runs/19](runs/19_c0_release.rst)).
+- Weaknesses: the partitions' `.latency` files give the clock insertion delay with an ideal edge at the clock pin, about 11 ps below sign-off's figure, because the views are written without the driving cells; the Liberty views' clock-tree arcs take the real slew, and the integration guide says which to use. The hand-off SDC of the bank fixes its port budgets to the register that the layout tool's timer found nearest the mean clock arrival, which arrives 10.1 ps after the sign-off's choice, so read back in OpenSTA the bank's setup is +22.0 ps where sign-off gives +30.1 ps. The bank and the result partition route globally on a 15% cut, and the top too, where the platform keeps a quarter; detailed routing clears each with no marker. The sign-off's mutation check still lists the proved mutants as survivors, since it does not read the proofs. Three proofs rest on an environment that the top gives but that is assumed, not derived: the four banks' done events arrive alike (`done_reset`), a bank sees only aligned accesses (`aligned_request`, which C0's bridge guarantees and A0 and B0 leave to software), and one verdict comes for each counted packet behind the ingress hold (`store_full`). Run 19's sign-off ran the testbench as it stood at commit b128439; the tests added after it were run by the sign-off's function checks on the same layouts ([runs/19](runs/19_c0_release.rst)).
 
 ## How to build and test
 
