@@ -77,7 +77,7 @@ Make `build/` a link to a folder of your own, since a build takes a few gigabyte
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the bench, coverage and mutation checks, the mutant proofs, the partition-settings test, placement of every level, scan shift, equivalence of the bank, the target checks and the early sign-off of every level (about 15 minutes) |
+| `make ci` | The test command: the bench, coverage and mutation checks, C0's design description and bench on the patched copy, the mutant proofs, the partition-settings test, placement of every level, scan shift, equivalence of the bank, the target checks and the early sign-off of every level (about 25 minutes) |
 | `make all` | Places and draws every level, the partitions first |
 | `make place-pme_bank` | One level through detailed placement and its reports (also `synth-`, `floorplan-`, `abstract-`) |
 | `make LEVEL=pme_bank equiv` | Proves a level's placed netlist equal to its RTL |
