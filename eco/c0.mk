@@ -29,8 +29,9 @@ c0-synth: $(C0_SRC)/patched
 # The change on the routed B0 top, with B0's constraints and partitions
 C0_FROM     = build/pme_top_b0
 C0_SDC_FUNC = constraints/pme_top.b0.func.sdc
-# Time the B0 layout on the wires of its sign-off run, or on the flow's own extraction
-b0_spef = $(firstword $(wildcard build/signoff/pme_top_b0/parasitics/$(1).spef) $(C0_FROM)/final.spef)
+# Time a top on the wires of its sign-off run, or on the flow's own extraction: FOLDER, CORNER
+top_spef = $(firstword $(wildcard build/signoff/$(1)/parasitics/$(2).spef) build/$(1)/final.spef)
+b0_spef = $(call top_spef,pme_top_b0,$(1))
 C0_SPEF = ECO_SPEF_SS=$(call b0_spef,SS) ECO_SPEF_FF=$(call b0_spef,FF)
 C0_SETTINGS = $(B0_SETTINGS)
 
@@ -75,12 +76,11 @@ c0-signoff:
 	signoff run signoff/pme_top_c0.toml $(C0_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pme_top_c0
 
 # Worst paths of the changed logic on the B0 and the C0 top, each on its sign-off wires
-c0_spef = $(firstword $(wildcard build/signoff/$(1)/parasitics/$(2).spef) build/$(1)/final.spef)
 
 .PHONY: c0-paths
 c0-paths:
 	$(foreach rev,b0 c0,FROM=final BUILD_DIR=build/pme_top_$(rev) SDC_FUNC=$(C0_SDC_FUNC) CORNERS="SS FF" \
-	  PATHS_SPEF_SS=$(call c0_spef,pme_top_$(rev),SS) PATHS_SPEF_FF=$(call c0_spef,pme_top_$(rev),FF) \
+	  PATHS_SPEF_SS=$(call top_spef,pme_top_$(rev),SS) PATHS_SPEF_FF=$(call top_spef,pme_top_$(rev),FF) \
 	  PATHS_OUT=$(C0_BUILD)/reports/eco/paths_$(rev).rpt $(C0_SETTINGS) $(pnr) eco/c0_paths.tcl > $(C0_BUILD)/paths_$(rev).log 2>&1 \
 	  || { tail -5 $(C0_BUILD)/paths_$(rev).log; exit 1; };)
 	@echo "B0:"; cat $(C0_BUILD)/reports/eco/paths_b0.rpt
