@@ -19,6 +19,17 @@ mutant_copy() {
   sed "s/^module $module\b/module ${module}_mutant/" "$out/mutants/$module/rtl/$file" > "$out/mutants/${module}_mutant.v"
 }
 
+# Copy a module with one sed edit and rename it, failing when the edit matches nothing
+mutant_edit() {
+  local file=$1 module=$2 edit=$3 copy=$4
+  sed "$edit" "rtl/$file" > "$copy.edited"
+  if cmp -s "rtl/$file" "$copy.edited"; then
+    echo "proofs: FAIL, the edit for $(basename "$copy") matches nothing in rtl/$file"
+    return 1
+  fi
+  sed "s/^module $module\b/module ${module}_mutant/" "$copy.edited" > "$copy"
+}
+
 # Model one proof as an AIGER file: NAME TOP DEFINES READ_COMMANDS
 model() {
   local name=$1 top=$2 defines=$3 reads=$4
@@ -125,20 +136,20 @@ sed 's/tag_prefix\[8\*lookup_lane+6\]/tag_prefix[8*lookup_lane+7]/' rtl/pme_bank
 prove tag_prefix_entry tag_prefix_entry "read_verilog rtl/pme_bank_window.v" "read_verilog $out/mutants/pme_bank_window_entry.v"
 
 # History valid bytes of the window without their reset, with the suffix compare
-sed "s/history_valid\[depth\] <= 4'd0;/history_valid[depth] <= history_valid[depth];/; s/^module pme_bank_window\b/module pme_bank_window_mutant/" \
-  rtl/pme_bank_window.v > "$out/mutants/pme_bank_window_history.v"
+mutant_edit pme_bank_window.v pme_bank_window "s/history_valid\[depth\] <= 4'd0;/history_valid[depth] <= history_valid[depth];/" \
+  "$out/mutants/pme_bank_window_history.v" || status=1
 reads="read_verilog rtl/pme_bank_window.v rtl/pme_suffix_compare.v $out/mutants/pme_bank_window_history.v"
 prove history_reset history_reset "$reads" "$reads"
 
 # Alignment decode of the bank's registers that ignores address bit 1
-sed "s/aligned = request_addr\[1:0\] == 2'd0;/aligned = {1'b0, request_addr[0]} == 2'd0;/; s/^module pme_bank_regs\b/module pme_bank_regs_mutant/" \
-  rtl/pme_bank_regs.v > "$out/mutants/pme_bank_regs_aligned.v"
+mutant_edit pme_bank_regs.v pme_bank_regs "s/aligned = request_addr\[1:0\] == 2'd0;/aligned = {1'b0, request_addr[0]} == 2'd0;/" \
+  "$out/mutants/pme_bank_regs_aligned.v" || status=1
 reads="read_verilog rtl/pme_bank_regs.v $out/mutants/pme_bank_regs_aligned.v"
 prove aligned_request aligned_request "$reads" "$reads"
 
 # Read enable of one counter file held high, with the result registers that take the counts
-sed "s/\.rd_enable (read_high),/.rd_enable (read_high | (BANK == 2'd1)),/; s/^module pme_counters\b/module pme_counters_mutant/" \
-  rtl/pme_counters.v > "$out/mutants/pme_counters_read.v"
+mutant_edit pme_counters.v pme_counters "s/\.rd_enable (read_high),/.rd_enable (read_high | (BANK == 2'd1)),/" \
+  "$out/mutants/pme_counters_read.v" || status=1
 reads="read_verilog -lib rtl/pme_sram_128x64_2p.v
 read_verilog rtl/pme_counters.v $out/mutants/pme_counters_read.v
 proc
@@ -149,8 +160,8 @@ prove count_read count_read "$reads" "$reads"
 # Check done of bank 3 held at 0, with the banks' done and tags alike
 # The mutation check reads the lost reset after the reset and the load are merged into one
 # AND, so the copy loads 0 in every cycle as the mutated netlist does.
-sed "s/check_done <= lookup_done;/check_done <= lookup_done \& (BANK != 2'd3);/; s/^module pme_rule_lookup\b/module pme_rule_lookup_mutant/" \
-  rtl/pme_rule_lookup.v > "$out/mutants/pme_rule_lookup_done.v"
+mutant_edit pme_rule_lookup.v pme_rule_lookup "s/check_done <= lookup_done;/check_done <= lookup_done \& (BANK != 2'd3);/" \
+  "$out/mutants/pme_rule_lookup_done.v" || status=1
 reads="read_verilog -lib rtl/pme_sram_256x128.v
 read_verilog rtl/pme_rule_lookup.v $out/mutants/pme_rule_lookup_done.v
 proc
@@ -159,8 +170,8 @@ prove done_reset done_reset "$reads" "$reads"
 
 # Verdict FIFO entry 4 written also when the store is full, behind the ingress
 # The proof needs an invariant over the packet count, which dprove does not find, so it runs PDR.
-sed "s/if (push & ~store_full & (write_pointer == INDEX))/if (push \& ~(store_full \& (INDEX != 3'd4)) \& (write_pointer == INDEX))/; s/^module pme_verdict_fifo\b/module pme_verdict_fifo_mutant/" \
-  rtl/pme_verdict_fifo.v > "$out/mutants/pme_verdict_fifo_full.v"
+mutant_edit pme_verdict_fifo.v pme_verdict_fifo "s/if (push & ~store_full & (write_pointer == INDEX))/if (push \& ~(store_full \& (INDEX != 3'd4)) \& (write_pointer == INDEX))/" \
+  "$out/mutants/pme_verdict_fifo_full.v" || status=1
 reads="read_verilog rtl/pme_ingress.v rtl/pme_verdict_fifo.v $out/mutants/pme_verdict_fifo_full.v"
 prove store_full store_full "$reads" "$reads" "scorr; pdr"
 
