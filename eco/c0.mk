@@ -85,3 +85,28 @@ c0-paths:
 	  || { tail -5 $(C0_BUILD)/paths_$(rev).log; exit 1; };)
 	@echo "B0:"; cat $(C0_BUILD)/reports/eco/paths_b0.rpt
 	@echo "C0:"; cat $(C0_BUILD)/reports/eco/paths_c0.rpt
+
+# The change on a copy of the B0 top whose address registers, their loads and the
+# response port buffers are unplaced, which must fail
+C0_SELFTEST = build/c0_selftest
+
+.PHONY: c0-neighbour-selftest c0-unplaced
+c0-neighbour-selftest:
+	$(MAKE) MAKEOVERRIDES= THREADS=$(THREADS) LEVEL=pme_top c0-unplaced
+
+c0-unplaced:
+	@test -f $(C0_FROM)/final.odb || { echo "c0: FAIL, no $(C0_FROM)/final.odb: build B0 first (make b0-all)"; exit 1; }
+	rm -rf $(C0_SELFTEST) && mkdir -p $(C0_SELFTEST)
+	@echo "c0: unplacing the neighbours on a copy of the B0 top"
+	UNPLACE_FROM=$(C0_FROM)/final.odb UNPLACE_TO=$(C0_SELFTEST)/unplaced.odb \
+	  $(pnr) tests/cases/c0_unplaced_neighbours.tcl > $(C0_SELFTEST)/unplace.log 2>&1 \
+	  || { tail -3 $(C0_SELFTEST)/unplace.log; exit 1; }
+	@echo "c0: change on the unplaced copy"
+	if FROM=unplaced BUILD_DIR=$(C0_SELFTEST) ECO_DIR=$(C0_SELFTEST)/eco SDC_FUNC=$(C0_SDC_FUNC) CORNERS="SS FF" $(C0_SPEF) \
+	  $(C0_SETTINGS) $(pnr) eco/c0.tcl > $(C0_SELFTEST)/eco.log 2>&1; then \
+	  echo "c0: the unplaced copy passed"; exit 1; \
+	elif grep -q "c0: no placed neighbour for " $(C0_SELFTEST)/eco.log; then \
+	  echo "c0: the unplaced copy failed: $$(grep -o -m1 'c0: no placed neighbour for [^ ]*' $(C0_SELFTEST)/eco.log)"; \
+	else \
+	  echo "c0: the unplaced copy did not get as far as the placement"; tail -3 $(C0_SELFTEST)/eco.log; exit 1; \
+	fi

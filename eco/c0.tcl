@@ -281,6 +281,9 @@ foreach inst $added {
       lappend ys $y
     }
   }
+  if {![llength $xs]} {
+    error "c0: no placed neighbour for [$inst getName]"
+  }
   set target_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set target_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   set width [[$inst getMaster] getWidth]
