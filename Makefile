@@ -14,13 +14,16 @@ THREADS = 8
 
 LEVELS = pme_bank pme_result pme_top
 LEVEL ?= pme_bank
-BUILD ?= build/$(LEVEL)
+REV = a0
+# D0 is built anew at every level, in build/LEVEL_d0 with the settings of flow/LEVEL.d0.mk
+D0_LEVEL = $(filter d0,$(REV))
+BUILD ?= build/$(LEVEL)$(if $(D0_LEVEL),_d0)
 
 # Revisions: A0 from the flow in build/LEVEL, B0 from the ECO round on each
-# routed A0 level in build/LEVEL_b0, and C0 from a functional ECO on the routed
-# B0 top in build/pme_top_c0, which keeps B0's partitions and constraints
-REVISIONS = a0 b0 c0
-REV = a0
+# routed A0 level in build/LEVEL_b0, C0 from a functional ECO on the routed
+# B0 top in build/pme_top_c0, which keeps B0's partitions and constraints, and
+# D0, the 1.1 GHz grade, from the flow again in build/LEVEL_d0
+REVISIONS = a0 b0 c0 d0
 rev_suffix = $(if $(filter-out a0,$(1)),_$(1))
 level_folder = $(1)$(call rev_suffix,$(if $(filter c0,$(2)),$(if $(filter pme_top,$(1)),c0,b0),$(2)))
 rev_build = build/$(call level_folder,$(1),$(2))
@@ -61,7 +64,8 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
 # Level settings
-include flow/$(LEVEL).mk
+LEVEL_SETTINGS = flow/$(LEVEL)$(if $(D0_LEVEL),.d0).mk
+include $(LEVEL_SETTINGS)
 
 # The clock-tree and routing settings that every level passes to its stages
 ROUTE_SETTINGS = CTS_GATE_CELL=$(CTS_GATE_CELL) CTS_GATE_SPAN=$(CTS_GATE_SPAN) CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS="$(CTS_BUFFERS)" \
@@ -110,12 +114,12 @@ $(BUILD)/synth.v: $(BUILD)/synth.stamp
 4_global_place_INPUTS = $(BUILD)/3_power.odb flow/global_place.tcl $(wildcard flow/$(LEVEL).place.tcl)
 5_scan_stitch_INPUTS  = $(BUILD)/4_global_place.odb flow/scan_stitch.tcl
 6_detail_place_INPUTS = $(BUILD)/5_scan_stitch.odb flow/detail_place.tcl
-7_cts_INPUTS          = $(BUILD)/6_detail_place.odb flow/clock_tree.tcl flow/boundary.tcl
+7_cts_INPUTS          = $(BUILD)/6_detail_place.odb flow/$(7_cts_SCRIPT).tcl flow/boundary.tcl
 8_grt_INPUTS          = $(BUILD)/7_cts.odb flow/global_route.tcl flow/boundary.tcl
 9_drt_INPUTS          = $(BUILD)/8_grt.odb flow/detail_route.tcl
 final_INPUTS          = $(BUILD)/9_drt.odb flow/final.tcl
 script_of = $(or $($(1)_SCRIPT),$(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1)))
-7_cts_SCRIPT = clock_tree
+7_cts_SCRIPT ?= clock_tree
 8_grt_SCRIPT = global_route
 9_drt_SCRIPT = detail_route
 
@@ -659,3 +663,4 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
 include eco/eco.mk
 include eco/c0.mk
+include d0/d0.mk

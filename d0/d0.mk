@@ -1,0 +1,32 @@
+# Revision D0: the 1.1 GHz grade, built anew at every level
+
+# The sources: C0's patched copy with the patches of d0 applied
+D0_SRC     = build/d0/src
+D0_PATCHES = $(sort $(wildcard d0/*.patch))
+
+$(D0_SRC)/patched.stamp: FORCE
+	$(call stamp,$(D0_PATCHES) $(C0_PATCHES) $(C0_COPIED),)
+
+$(D0_SRC)/patched: $(D0_SRC)/patched.stamp $(C0_SRC)/patched
+	rm -rf $(D0_SRC)/rtl $(D0_SRC)/tb $(D0_SRC)/model
+	mkdir -p $(D0_SRC)
+	cp -r $(C0_SRC)/rtl $(C0_SRC)/tb $(C0_SRC)/model $(D0_SRC)/
+	$(foreach patch,$(D0_PATCHES),patch --no-backup-if-mismatch -s -p1 -d $(D0_SRC) < $(patch) &&) true
+	touch $@
+
+.PHONY: d0-sources
+d0-sources: $(D0_SRC)/patched
+
+# A D0 level reads the patched copy
+ifneq ($(D0_LEVEL),)
+$(BUILD)/synth.stamp: $(D0_SRC)/patched
+endif
+
+# Targets of one D0 level, as those of A0: d0-synth-pme_bank, d0-place-pme_bank and so on
+D0_STEPS = synth floorplan place picture route gds routed-views
+define d0_targets
+.PHONY: $(addprefix d0-,$(addsuffix -$(1),$(D0_STEPS)))
+$(addprefix d0-,$(addsuffix -$(1),$(D0_STEPS))):
+	$$(MAKE) LEVEL=$(1) REV=d0 $$(patsubst d0-%-$(1),%,$$@)
+endef
+$(foreach level,$(LEVELS),$(eval $(call d0_targets,$(level))))

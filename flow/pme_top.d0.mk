@@ -1,0 +1,41 @@
+# Slice top settings, D0
+
+include flow/pme_top.mk
+
+SOURCES    = $(call design_files,designs/pme_top_d0.json)
+SDC_FUNC   = constraints/pme_top.d0.func.sdc
+SDC_SHIFT  = constraints/pme_top.d0.shift.sdc
+
+# The D0 partitions, placed from their abstracts at the slow corner
+D0_VIEW_LEFS = $(foreach part,$(PARTITIONS),build/$(part)_d0/views/$(part).lef)
+D0_VIEW_LIBS = $(foreach part,$(PARTITIONS),build/$(part)_d0/views/$(part)_ss.lib)
+VIEW_LEFS = $(D0_VIEW_LEFS)
+VIEW_LIBS = $(D0_VIEW_LIBS)
+$(D0_VIEW_LEFS) $(D0_VIEW_LIBS): d0-partition-views
+.PHONY: d0-partition-views d0-partition-gds
+d0-partition-views:
+	$(foreach part,$(PARTITIONS),$(MAKE) LEVEL=$(part) REV=d0 $(PARTITION_ARGS) $(PARTITION_VIEWS);)
+
+BLOCK_GDS = $(foreach part,$(PARTITIONS),build/$(part)_d0/final.gds)
+$(BLOCK_GDS): d0-partition-gds
+d0-partition-gds:
+	$(foreach part,$(PARTITIONS),$(MAKE) LEVEL=$(part) REV=d0 $(PARTITION_ARGS) gds;)
+d0-partition-views d0-partition-gds: MAKEOVERRIDES :=
+
+# Floorplan
+# The die and every signal pin are the routed C0 top's, and the row of wider
+# partitions takes its width from the channels.
+FROZEN_DEF = build/pme_top_c0/final.def
+$(FROZEN_DEF):
+	@echo "floorplan: FAIL, no $@: D0's top takes its die and pins from C0's (make c0-layout)"; exit 1
+1_floorplan_SCRIPT = pme_top.d0.floorplan
+MIN_CHANNEL = 6
+
+# Clock tree
+7_cts_SCRIPT = clock_tree.d0
+
+LEVEL_INPUTS = $(D0_VIEW_LEFS) $(D0_VIEW_LIBS) $(FROZEN_DEF) flow/pme_top.d0.mk flow/pme_top.d0.floorplan.tcl \
+  flow/clock_tree.d0.tcl
+LAYOUT_SETTINGS += FROZEN_DEF=$(FROZEN_DEF) MIN_CHANNEL=$(MIN_CHANNEL)
+CTS_MACRO_GATE_CELL = ICGx5_ASAP7_75t_R
+LAYOUT_SETTINGS += CTS_MACRO_GATE_CELL=$(CTS_MACRO_GATE_CELL)
