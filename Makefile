@@ -279,7 +279,45 @@ $(HANDOFF_DIR)/$(LEVEL).done: $(HANDOFF_DIR)/views.stamp
 	    || { tail -5 $(HANDOFF_LOGS)/$(LEVEL)_views_$$mode.log; exit 1; }; \
 	  grep "^views:" $(HANDOFF_LOGS)/$(LEVEL)_views_$$mode.log; \
 	done
+	$(if $(HANDOFF_BUDGETS),$(MAKE) handoff-budgets)
 	touch $@
+
+# A D0 partition's hand-off SDC, with its budgets against the register that sign-off takes
+HANDOFF_BUDGETS = $(if $(D0_LEVEL),$(filter-out pme_top,$(LEVEL)))
+HANDOFF_SIGNOFF = $(SIGNOFF_DIR)/$(call level_folder,$(LEVEL),$(REV))
+HANDOFF_BUDGET_SESSION = DEF_FILE=$(HANDOFF_FROM)/final.def SPEF_FILE=$(HANDOFF_SIGNOFF)/parasitics/SS.spef
+
+.PHONY: handoff-budgets
+handoff-budgets:
+	@test -f $(HANDOFF_SIGNOFF)/parasitics/SS.spef || { echo "views: FAIL, no sign-off wires in $(HANDOFF_SIGNOFF): sign $(LEVEL) off first"; exit 1; }
+	for mode in func shift; do \
+	  $(HANDOFF_BUDGET_SESSION) SDC_FILE=$(call handoff_sdc,$$mode) OUT_SDC=$(HANDOFF_DIR)/$(LEVEL).$$mode.sdc \
+	  openroad -no_init -no_splash -exit flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/$(LEVEL)_budgets_$$mode.log 2>&1 \
+	    || { tail -5 $(HANDOFF_LOGS)/$(LEVEL)_budgets_$$mode.log; exit 1; }; \
+	  grep "^handoff_sdc:" $(HANDOFF_LOGS)/$(LEVEL)_budgets_$$mode.log; \
+	done
+
+# The hand-off SDC read back in OpenSTA against sign-off's setup slack at SS, for a D0 partition
+HANDOFF_CHECK_SDC = $(HANDOFF_DIR)/$(LEVEL).func.sdc
+handoff_check = $(HANDOFF_BUDGET_SESSION) HANDOFF_SDC=$(1) WITHIN_PS=1 \
+  SIGNOFF_SLACK_NS=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["setup_slack_func_SS_ns"])' \
+    $(HANDOFF_SIGNOFF)/report.json) \
+  openroad -no_init -no_splash -exit checks/handoff_sdc.tcl
+
+.PHONY: handoff-sdc handoff-sdc-selftest
+handoff-sdc:
+	$(call handoff_check,$(HANDOFF_CHECK_SDC)) 2>&1 | grep "^handoff_sdc:"
+
+# The same with A0's bank SDC, written by the layout tool's own search, which must fail
+handoff-sdc-selftest:
+	mkdir -p build/checks
+	if $(MAKE) REV=a0 LEVEL=pme_bank handoff-sdc > build/checks/handoff_sdc_a0.log 2>&1; then \
+	  echo "handoff_sdc: A0's bank SDC passed"; exit 1; \
+	elif grep -q "handoff_sdc: FAIL" build/checks/handoff_sdc_a0.log; then \
+	  echo "handoff_sdc: A0's bank SDC failed: $$(grep -m1 'gives' build/checks/handoff_sdc_a0.log)"; \
+	else \
+	  echo "handoff_sdc: A0's bank SDC did not get as far as the slack"; tail -3 build/checks/handoff_sdc_a0.log; exit 1; \
+	fi
 
 # Equivalence of the netlist after global placement with the RTL
 comma := ,

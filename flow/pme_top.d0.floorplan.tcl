@@ -126,7 +126,8 @@ foreach pin $frozen_pins {
   }
   set bpin [odb::dbBPin_create $bterm]
   odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
-  $bpin setPlacementStatus $status
+  # The database calls DEF's FIXED firm
+  $bpin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : $status}]
 }
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
