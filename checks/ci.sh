@@ -14,6 +14,10 @@ step function signoff run signoff/pme_top.toml --only lock,design,bench,coverage
 step c0-sources make c0-sources
 step c0-function signoff run signoff/pme_top_c0.toml --only lock,design,bench --out "$logs/signoff-c0-function"
 
+# Revision D0's design description and testbench on its sources, at 909 ps
+step d0-sources make d0-sources
+step d0-function signoff run signoff/pme_top_d0.toml --only lock,design,bench --out "$logs/signoff-d0-function"
+
 # The three mutants that the benches leave, proved to change no output
 step mutant-proofs make mutant-proofs
 

@@ -30,3 +30,18 @@ $(addprefix d0-,$(addsuffix -$(1),$(D0_STEPS))):
 	$$(MAKE) LEVEL=$(1) REV=d0 $$(patsubst d0-%-$(1),%,$$@)
 endef
 $(foreach level,$(LEVELS),$(eval $(call d0_targets,$(level))))
+
+# Every D0 level routed, streamed and signed off, the partitions first, then the own checks
+# D0_SIGNOFF_FLAGS=--record records D0's figures alone.
+D0_SIGNOFF_FLAGS = $(SIGNOFF_FLAGS)
+
+.PHONY: d0-signoff
+d0-signoff:
+	status=0; \
+	for level in pme_bank pme_result; do \
+	  $(MAKE) LEVEL=$$level REV=d0 route gds routed-views && \
+	  signoff run signoff/$${level}_d0.toml $(D0_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$${level}_d0 || status=1; \
+	done; \
+	$(MAKE) LEVEL=pme_top REV=d0 PARTITION_VIEWS=routed-views route gds && \
+	signoff run signoff/pme_top_d0.toml $(D0_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pme_top_d0 || status=1; \
+	exit $$status
