@@ -90,3 +90,9 @@ input_ns = [0.0, 3.000]
 output_ns = [0.0, 3.000]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# Gated by their access enables, the register files draw 0.14 to 0.20 mW each
+# at 1.1 GHz in Liberty's figures, under the 0.99 mW that the specification
+# assumes, so each gets the difference added for power and IR.
+[power]
+macro_mw.fakeregfile_128x64 = 0.86
