@@ -30,3 +30,11 @@ ROUTE_ADJUSTMENT = 0.08
 # register files, where the route after repair overflowed by a track.
 CTS_MACRO_GATE_CELL = ICGx5_ASAP7_75t_R
 LAYOUT_SETTINGS += CTS_MACRO_GATE_CELL=$(CTS_MACRO_GATE_CELL)
+
+# Power grid
+# Every macro pin edge lies 0.5 um or more from a strap pair at this offset,
+# where A0's 1.0 um put one 72 nm from the east register files' pin edge.
+3_power_SCRIPT = pme_result.d0.power
+STRAP_OFFSET = 1.6
+LEVEL_INPUTS += flow/pme_result.d0.power.tcl
+LAYOUT_SETTINGS += STRAP_OFFSET=$(STRAP_OFFSET)
