@@ -37,7 +37,8 @@ step equivalence make LEVEL=pme_bank equiv
 # Floorplan and scan targets of the placed levels, and the check itself on damaged copies
 for level in pme_bank pme_result pme_top; do
   step "targets-$level" python3 checks/floorplan_targets.py "$level" "build/$level/6_detail_place.def" \
-    --settings "flow/$level.mk" --limits "signoff/$level.limits.toml"
+    --settings "flow/$level.mk" --limits "signoff/$level.limits.toml" \
+    --views build/pme_bank/views/pme_bank.lef build/pme_result/views/pme_result.lef
 done
 step targets-selftest checks/floorplan_selftest.sh build/pme_bank/6_detail_place.def
 for level in pme_bank pme_result pme_top; do

@@ -141,6 +141,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--settings", help="the level's make settings (flow/LEVEL.mk)")
     parser.add_argument("--limits", help="the level's limits (signoff/LEVEL.limits.toml)")
+    parser.add_argument("--views", nargs="*", help="LEFs of the partitions that the level places, in place of every view in build/")
     parser.add_argument("--max-utilization", type=float, default=70.0)
     parser.add_argument("--pending", default="signoff/pending", help="the list of open items")
     args = parser.parse_args()
@@ -154,7 +155,7 @@ def main():
 
     lefs = [os.path.join(PLATFORM, "lef", name) for name in os.listdir(os.path.join(PLATFORM, "lef"))
             if name.startswith("asap7sc7p5t_28_") or name.startswith("fake")]
-    lefs += sorted(glob.glob("build/*/views/*.lef"))
+    lefs += args.views if args.views is not None else sorted(glob.glob("build/*/views/*.lef"))
     sizes, classes, pin_edges, lef_outputs = read_lef_sizes(lefs)
     box, core, components, pins, nets = read_def(args.def_file)
     row_height = 0.27

@@ -38,10 +38,12 @@ if [ "$rev" = c0 ]; then
   step scan-order-selftest make scan-order-selftest
 fi
 
-# Utilization, scan, SLVT share and hold buffers of each routed level
+# Utilization, scan, SLVT share and hold buffers of each routed level. The top reads
+# its partitions' outlines from this revision's views, because D0's are wider.
+views="build/${folder[pme_bank]}/views/pme_bank.lef build/${folder[pme_result]}/views/pme_result.lef"
 for level in pme_bank pme_result pme_top; do
   step "targets-$level" python3 checks/floorplan_targets.py "$level" "build/${folder[$level]}/final.def" \
-    --settings "flow/$level.mk" --limits "signoff/$level.limits.toml"
+    --settings "flow/$level.mk" --limits "signoff/$level.limits.toml" --views $views
   step "cells-$level" make LEVEL=$level BUILD=build/${folder[$level]} CELL_STAGE=final cell-targets
 done
 if [ "$rev" = a0 ]; then
