@@ -321,15 +321,17 @@ readme-picture:
 picture-script:
 	openroad -no_init -no_splash -exit flow/picture.tcl
 
-# Four-state simulation: no control output unknown after reset, for C0 on its patched copy
-FOUR_STATE_C0 = $(filter c0,$(REV))
-FOUR_STATE_RTL = $(if $(FOUR_STATE_C0),$(C0_SRC)/rtl/*.v,$(sort $(wildcard rtl/*.v)))
+# Four-state simulation: no control output unknown after reset, for C0 and D0 on their patched copies
+FOUR_STATE_PATCHED = $(filter c0 d0,$(REV))
+FOUR_STATE_SRC = $(if $(filter d0,$(REV)),$(D0_SRC),$(C0_SRC))
+FOUR_STATE_PATCHES = $(if $(filter d0,$(REV)),C0's and D0's,C0's)
+FOUR_STATE_RTL = $(if $(FOUR_STATE_PATCHED),$(FOUR_STATE_SRC)/rtl/*.v,$(sort $(wildcard rtl/*.v)))
 FOUR_STATE_FILES = $(FOUR_STATE_RTL) $(wildcard macros/*.v) checks/four_state_tb.sv
 
 .PHONY: four-state four-state-selftest
 four-state:
-	$(if $(FOUR_STATE_C0),$(MAKE) c0-sources)
-	@echo "four-state: RTL of commit $$(git rev-parse --short HEAD 2>/dev/null)$(if $(FOUR_STATE_C0), with C0's patches)"
+	$(if $(FOUR_STATE_PATCHED),$(MAKE) $(REV)-sources)
+	@echo "four-state: RTL of commit $$(git rev-parse --short HEAD 2>/dev/null)$(if $(FOUR_STATE_PATCHED), with $(FOUR_STATE_PATCHES) patches)"
 	$(simulate) --top four_state_tb $(FOUR_STATE_FILES)
 
 # The same on a copy whose verdict valid flag has lost its reset, which must fail
@@ -350,6 +352,8 @@ four-state-selftest:
 SCAN_DIR = build/scan$(REV_SUFFIX)
 SCAN_STAGE ?= 6_detail_place
 SCAN_PARTS = $(if $(filter pme_top,$(LEVEL)),$(foreach part,pme_bank pme_result,$(SCAN_DIR)/$(part).v))
+# D0's clock tree resizes the register files' gates to ICGx5, which needs a model of its own
+SCAN_MODELS = $(wildcard macros/*.v)$(if $(D0_LEVEL), $(wildcard d0/*.v))
 
 .PHONY: scan-netlist scan-shift scan-shift-selftest
 scan-netlist:
@@ -368,8 +372,8 @@ scan-shift: $(SCAN_DIR)/cells.v
 	$(if $(SCAN_PARTS),$(foreach part,pme_bank pme_result,$(MAKE) MAKEOVERRIDES= LEVEL=$(part) BUILD=$(call rev_build,$(part),$(REV)) REV=$(REV) scan-netlist;))
 	$(MAKE) scan-netlist
 	python3 checks/scan_shift.py $(TOP) $(SCAN_DIR)/$(LEVEL).v $(SCAN_DIR)/$(LEVEL)_tb.sv \
-	  --models $(SCAN_DIR)/cells.v $(wildcard macros/*.v) $(SCAN_PARTS)
-	$(simulate) --top scan_shift_tb $(SCAN_DIR)/cells.v $(wildcard macros/*.v) $(SCAN_PARTS) \
+	  --models $(SCAN_DIR)/cells.v $(SCAN_MODELS) $(SCAN_PARTS)
+	$(simulate) --top scan_shift_tb $(SCAN_DIR)/cells.v $(SCAN_MODELS) $(SCAN_PARTS) \
 	  $(SCAN_DIR)/$(LEVEL).v $(SCAN_DIR)/$(LEVEL)_tb.sv
 
 # The same on a bank whose first scan input is tied low, which must fail
@@ -482,6 +486,9 @@ flat-timing-selftest:
 	  echo "flat_timing: the damaged run did not get as far as timing"; tail -3 $(FLAT_DIR)/fast.log; exit 1; \
 	fi
 
+# The specification's SRAM powers scaled to D0's 1.1 GHz, as MASTER=WATTS
+D0_SRAM_POWER = fakeram_256x128=2.2e-3 fakeregfile_128x64=0.99e-3
+
 # Static IR drop of the whole slice from the sign-off layouts and powers, with
 # every partition's cells, macros and grid flattened into the top
 FLAT_IR_DIR = build/flat_ir$(REV_SUFFIX)
@@ -492,16 +499,21 @@ FLAT_IR_VOLTS = 0.7
 FLAT_IR_PIN_LAYER = M5
 # Powers that replace the macros' own, as MASTER=WATTS
 FLAT_IR_MACRO_POWER =
+# Powers below which no macro is taken, as MASTER=WATTS. D0's gated register files may
+# draw less in sign-off than the specification assumes, and then the assumed power stands.
+FLAT_IR_MACRO_FLOOR = $(if $(D0_LEVEL),$(D0_SRAM_POWER))
+# D0 has limit files of its own
+FLAT_IR_LIMITS = signoff/%$(if $(D0_LEVEL),_d0).limits.toml
 
 flat_ir_prepare = python3 checks/flat_ir.py --top $(call signoff_run,pme_top)/layout/final.def \
   $(foreach part,pme_bank pme_result,--partition $(part)=$(call signoff_run,$(part))/layout/final.def) \
   $(foreach level,$(FLAT_IR_LEVELS),--power $(level)=$(call signoff_run,$(level))/power/instances.tsv) \
   --lefs "$(CELL_LEFS) $(SLICE_MACRO_LEFS)" --feed signoff/pme_top.feed.toml --volts $(FLAT_IR_VOLTS) \
-  $(addprefix --macro-power ,$(FLAT_IR_MACRO_POWER)) --out $(1) $(2)
+  $(addprefix --macro-power ,$(FLAT_IR_MACRO_POWER))$(if $(FLAT_IR_MACRO_FLOOR), $(addprefix --macro-floor ,$(FLAT_IR_MACRO_FLOOR))) --out $(1) $(2)
 flat_ir_solve = FLAT_IR_DIR=$(1) FLAT_IR_VOLTS=$(FLAT_IR_VOLTS) FLAT_IR_LEFS="$(SLICE_MACRO_LEFS)" \
   FLAT_IR_PIN_LAYER=$(FLAT_IR_PIN_LAYER) \
-  FLAT_IR_TOP_LIMITS=signoff/pme_top.limits.toml \
-  FLAT_IR_PARTITION_LIMITS="signoff/pme_bank.limits.toml signoff/pme_result.limits.toml" \
+  FLAT_IR_TOP_LIMITS=$(patsubst %,$(FLAT_IR_LIMITS),pme_top) \
+  FLAT_IR_PARTITION_LIMITS="$(patsubst %,$(FLAT_IR_LIMITS),pme_bank pme_result)" \
   $(pnr) checks/flat_ir.tcl
 
 .PHONY: flat-ir flat-ir-selftest
@@ -549,10 +561,11 @@ nested-pins-selftest:
 
 # SRAM power of the partitions' sign-off power analysis against the static IR figures
 MACRO_POWER_TABLES = $(foreach level,pme_bank pme_result,$(call signoff_run,$(level))/power/instances.tsv)
+MACRO_POWER_ARGS = $(strip $(foreach power,$(if $(D0_LEVEL),$(D0_SRAM_POWER)),--assumed $(power)) $(MACRO_POWER_TABLES))
 
 .PHONY: macro-power macro-power-selftest
 macro-power:
-	python3 checks/macro_power.py $(MACRO_POWER_TABLES)
+	python3 checks/macro_power.py $(MACRO_POWER_ARGS)
 
 # The same on a bank with one SRAM at 1.4 mW, which must fail
 macro-power-selftest:
@@ -569,10 +582,13 @@ macro-power-selftest:
 
 # Clock insertion delay of the routed partitions against the plan's figures at SS
 CLOCK_LOGS = $(foreach level,pme_bank pme_result,$(call rev_build,$(level),$(REV))/final.log)
+# D0 scales A0's 250 ps target with the period to 227 ps, so that the tree's on-chip
+# variation takes the same share of the shorter cycle
+CLOCK_ARGS = $(strip $(if $(D0_LEVEL),--target 227) $(CLOCK_LOGS))
 
 .PHONY: clock-targets clock-targets-selftest
 clock-targets:
-	python3 checks/clock_targets.py $(CLOCK_LOGS)
+	python3 checks/clock_targets.py $(CLOCK_ARGS)
 
 # The same with the result partition's tree 50 ps late, which must fail
 clock-targets-selftest:

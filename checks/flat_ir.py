@@ -36,8 +36,9 @@ def read_component(statement, path):
     return (*statement.split()[1:3], *place[1:])
 
 
-def read_powers(path, scale, macro_powers):
+def read_powers(path, scale, macro_powers, macro_floors):
     powers = {}
+    floored = {}
     with open(path) as file:
         header = file.readline().rstrip("\n").split("\t")
         if header[:2] != ["instance", "cell"] or "total_w" not in header:
@@ -46,8 +47,21 @@ def read_powers(path, scale, macro_powers):
         for line in file:
             fields = line.rstrip("\n").split("\t")
             watts = macro_powers.get(fields[1], float(fields[column]))
+            if fields[1] in macro_floors:
+                floored.setdefault(fields[1], []).append(watts)
+                watts = max(watts, macro_floors[fields[1]])
             if watts > 0:
                 powers[fields[0]] = watts * scale
+
+    # Say how many macros stand at their floor rather than at their own power
+    for master, figures in sorted(floored.items()):
+        below = [watts for watts in figures if watts < macro_floors[master]]
+        if below:
+            print(f"flat_ir: {path}: {len(below)} of {len(figures)} {master} below {macro_floors[master] * 1e3:.2f} mW "
+                  f"({min(below) * 1e3:.3f} to {max(below) * 1e3:.3f} mW), taken at {macro_floors[master] * 1e3:.2f} mW")
+        else:
+            print(f"flat_ir: {path}: every {master} at or above {macro_floors[master] * 1e3:.2f} mW "
+                  f"(lowest {min(figures) * 1e3:.3f} mW), taken at its own power")
     return powers
 
 
@@ -136,6 +150,8 @@ def main():
                         help="factor on every partition's power")
     parser.add_argument("--macro-power", action="append", default=[], metavar="MASTER=WATTS",
                         help="power of every instance of a macro in place of its own")
+    parser.add_argument("--macro-floor", action="append", default=[], metavar="MASTER=WATTS",
+                        help="least power of every instance of a macro, which replaces a lower figure of its own")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     sys.stdout.reconfigure(line_buffering=True)
@@ -147,6 +163,9 @@ def main():
     partition_defs = dict(item.split("=") for item in args.partition)
     for master, watts in macro_powers.items():
         print(f"flat_ir: every {master} taken at {watts * 1e3:.2f} mW")
+    macro_floors = {master: float(watts) for master, watts in (item.split("=") for item in args.macro_floor)}
+    for master, watts in macro_floors.items():
+        print(f"flat_ir: every {master} taken at {watts * 1e3:.2f} mW or its own figure, whichever is higher")
 
     # Read the top
     top = Layout(args.top)
@@ -176,7 +195,7 @@ def main():
             "vias": renamed,
             "components": statements(section(layout, "COMPONENTS")),
             "wires": read_wires(layout, "M5"),
-            "powers": read_powers(level_powers[master], args.partition_scale, macro_powers),
+            "powers": read_powers(level_powers[master], args.partition_scale, macro_powers, macro_floors),
         }
 
     # Keep the top's own cells, less fill, and find the partitions
@@ -194,7 +213,7 @@ def main():
     # Take the top's own powers
     names = {plain(statement.split()[1]): statement.split()[1] for statement in components}
     power_lines = []
-    for name, watts in read_powers(level_powers["pme_top"], 1.0, macro_powers).items():
+    for name, watts in read_powers(level_powers["pme_top"], 1.0, macro_powers, macro_floors).items():
         if any(name == placement.name for placement in placements):
             continue
         if name not in names:
@@ -222,6 +241,8 @@ def main():
             watts = part["powers"].get(plain(name))
             if watts is not None:
                 power_lines.append(f"{flat}\t{watts!r}")
+            elif master in macro_floors:
+                fail(f"{name} ({master}) of {path} has no power in {level_powers[placement.master]}")
         missing = [name for name in part["powers"] if name not in placed]
         if missing:
             fail(f"{len(missing)} powered instances of {placement.master} are not in {path}, first {missing[0]}")

@@ -63,11 +63,17 @@ def report(ok, what, item):
 
 def read_make_settings(path):
     settings = {}
+    inherited = {}
     for line in open(path):
+        # Take an included file's values where this file sets none
+        include = re.match(r"\s*include\s+(\S+)\s*$", line)
+        if include:
+            inherited.update(read_make_settings(include[1]))
+            continue
         match = re.match(r"\s*([A-Z_]+)\s*[?:]?=\s*(.*?)\s*$", line)
         if match and match[1] not in settings:
             settings[match[1]] = match[2].split("#")[0].strip()
-    return settings
+    return {**inherited, **settings}
 
 
 def read_lef_sizes(paths):

@@ -3,8 +3,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# REV=b0 judges the ECO's layouts in build/LEVEL_b0 and their sign-off runs, and REV=c0
-# the C0 top in build/pme_top_c0 with B0's partitions. The checks' self-tests run with
+# REV=b0 judges the ECO's layouts in build/LEVEL_b0 and their sign-off runs, REV=c0
+# the C0 top in build/pme_top_c0 with B0's partitions, and REV=d0 the 1.1 GHz grade in
+# build/LEVEL_d0 with its own settings and limits. The checks' self-tests run with
 # A0 alone, since they test the checks and not a layout, except the chain order check's,
 # which runs with C0, the only revision that has the check.
 rev=${REV:-a0}
@@ -26,7 +27,7 @@ if [ "$rev" = a0 ]; then
   step four-state make four-state
   step four-state-selftest make four-state-selftest
 fi
-[ "$rev" = c0 ] && step four-state make REV=c0 four-state
+[[ $rev = c0 || $rev = d0 ]] && step four-state make REV=$rev four-state
 
 # A shift through all 24 chains of the routed slice, and the check on a cut chain
 step scan-shift make LEVEL=pme_top BUILD=build/${folder[pme_top]} REV=$rev SCAN_STAGE=final scan-shift
@@ -42,8 +43,15 @@ fi
 # its partitions' outlines from this revision's views, because D0's are wider.
 views="build/${folder[pme_bank]}/views/pme_bank.lef build/${folder[pme_result]}/views/pme_result.lef"
 for level in pme_bank pme_result pme_top; do
+  if [ "$rev" = d0 ]; then
+    settings=flow/$level.d0.mk
+    limits=signoff/${level}_d0.limits.toml
+  else
+    settings=flow/$level.mk
+    limits=signoff/$level.limits.toml
+  fi
   step "targets-$level" python3 checks/floorplan_targets.py "$level" "build/${folder[$level]}/final.def" \
-    --settings "flow/$level.mk" --limits "signoff/$level.limits.toml" --views $views
+    --settings "$settings" --limits "$limits" --views $views
   step "cells-$level" make LEVEL=$level BUILD=build/${folder[$level]} CELL_STAGE=final cell-targets
 done
 if [ "$rev" = a0 ]; then

@@ -10,6 +10,11 @@ ASSUMED = {"fakeram_256x128": 2.0e-3, "fakeregfile_128x64": 0.9e-3}
 COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 
 
+def milliwatts(watts):
+    text = f"{watts * 1e3:.2f}".rstrip("0")
+    return text + "0" if text.endswith(".") else text
+
+
 def check(path):
     faults = []
     powers = {cell: [] for cell in ASSUMED}
@@ -31,7 +36,7 @@ def check(path):
                 powers[row[1]].append(total)
                 if not total >= ASSUMED[row[1]]:
                     faults.append(f"{path}: {row[0]} ({row[1]}) has {total * 1e3:.3f} mW, "
-                                  f"below {ASSUMED[row[1]] * 1e3:.1f} mW")
+                                  f"below {milliwatts(ASSUMED[row[1]])} mW")
     except OSError as error:
         return [f"cannot read {path}: {error.strerror}"]
 
@@ -39,7 +44,7 @@ def check(path):
     for cell, values in powers.items():
         if values:
             print(f"macro_power: {path}: {cell} count {len(values)}, min {min(values) * 1e3:.3f} mW, "
-                  f"mean {sum(values) / len(values) * 1e3:.3f} mW, assumed {ASSUMED[cell] * 1e3:.1f} mW")
+                  f"mean {sum(values) / len(values) * 1e3:.3f} mW, assumed {milliwatts(ASSUMED[cell])} mW")
     if not any(powers.values()):
         faults.append(f"{path}: no row of {' or '.join(ASSUMED)}")
     return faults
@@ -48,7 +53,15 @@ def check(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("tables", nargs="+")
+    parser.add_argument("--assumed", action="append", default=[], metavar="MASTER=WATTS",
+                        help="assumed power of a kind of SRAM in place of the 1.0 GHz figure")
     args = parser.parse_args()
+    for item in args.assumed:
+        cell, watts = item.split("=")
+        if cell not in ASSUMED:
+            print(f"macro_power: FAIL, {cell} is not an SRAM of the slice")
+            sys.exit(1)
+        ASSUMED[cell] = float(watts)
 
     faults = []
     for path in args.tables:
