@@ -63,11 +63,17 @@ def report(ok, what, item):
 
 def read_make_settings(path):
     settings = {}
+    inherited = {}
     for line in open(path):
+        # Take an included file's values where this file sets none
+        include = re.match(r"\s*include\s+(\S+)\s*$", line)
+        if include:
+            inherited.update(read_make_settings(include[1]))
+            continue
         match = re.match(r"\s*([A-Z_]+)\s*[?:]?=\s*(.*?)\s*$", line)
         if match and match[1] not in settings:
             settings[match[1]] = match[2].split("#")[0].strip()
-    return settings
+    return {**inherited, **settings}
 
 
 def read_lef_sizes(paths):
@@ -141,6 +147,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--settings", help="the level's make settings (flow/LEVEL.mk)")
     parser.add_argument("--limits", help="the level's limits (signoff/LEVEL.limits.toml)")
+    parser.add_argument("--views", nargs="*", help="LEFs of the partitions that the level places, in place of every view in build/")
     parser.add_argument("--max-utilization", type=float, default=70.0)
     parser.add_argument("--pending", default="signoff/pending", help="the list of open items")
     args = parser.parse_args()
@@ -154,7 +161,7 @@ def main():
 
     lefs = [os.path.join(PLATFORM, "lef", name) for name in os.listdir(os.path.join(PLATFORM, "lef"))
             if name.startswith("asap7sc7p5t_28_") or name.startswith("fake")]
-    lefs += sorted(glob.glob("build/*/views/*.lef"))
+    lefs += args.views if args.views is not None else sorted(glob.glob("build/*/views/*.lef"))
     sizes, classes, pin_edges, lef_outputs = read_lef_sizes(lefs)
     box, core, components, pins, nets = read_def(args.def_file)
     row_height = 0.27
