@@ -598,7 +598,8 @@ nested-pins-selftest:
 	fi
 
 # SRAM power of the partitions' sign-off power analysis against the static IR figures
-MACRO_POWER_TABLES = $(foreach level,pme_bank pme_result,$(call signoff_run,$(level))/power/instances.tsv)
+# D0's tables count what its sign-off configurations add to each macro ([power] macro_mw)
+MACRO_POWER_TABLES = $(foreach level,pme_bank pme_result,$(call signoff_run,$(level))/power/instances.tsv$(if $(D0_LEVEL),@signoff/$(level)_d0.toml))
 MACRO_POWER_ARGS = $(strip $(foreach power,$(if $(D0_LEVEL),$(D0_SRAM_POWER)),--assumed $(power)) $(MACRO_POWER_TABLES))
 
 .PHONY: macro-power macro-power-selftest

@@ -4,6 +4,7 @@
 import argparse
 import csv
 import sys
+import tomllib
 
 # Power per SRAM that the static IR budget assumes, in W
 ASSUMED = {"fakeram_256x128": 2.0e-3, "fakeregfile_128x64": 0.9e-3}
@@ -15,7 +16,19 @@ def milliwatts(watts):
     return text + "0" if text.endswith(".") else text
 
 
-def check(path):
+def added_power(config):
+    """Power that a sign-off configuration adds to each instance of a macro ([power] macro_mw), in W."""
+    with open(config, "rb") as file:
+        settings = tomllib.load(file)
+    return {cell: milliwatts_added * 1e-3 for cell, milliwatts_added in settings.get("power", {}).get("macro_mw", {}).items()}
+
+
+def check(spec):
+    # A table may name its sign-off configuration after an @, whose added macro power counts too
+    path, _, config = spec.partition("@")
+    added = added_power(config) if config else {}
+    for cell, watts in added.items():
+        print(f"macro_power: {path}: {config} adds {watts * 1e3:.3f} mW to each {cell}")
     faults = []
     powers = {cell: [] for cell in ASSUMED}
     try:
@@ -30,7 +43,7 @@ def check(path):
                 if row[1] not in ASSUMED:
                     continue
                 try:
-                    total = float(row[5])
+                    total = float(row[5]) + added.get(row[1], 0.0)
                 except ValueError:
                     return [f"{path}:{number}: unparsed power: {row[5]}"]
                 powers[row[1]].append(total)
