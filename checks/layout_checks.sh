@@ -63,6 +63,9 @@ fi
 step clock-targets make REV=$rev clock-targets
 [ "$rev" = a0 ] && step clock-targets-selftest make clock-targets-selftest
 
+# The partitions' input budgets against the routed D0 top
+[ "$rev" = d0 ] && step partition-budgets make partition-budgets
+
 # Flat timing across the levels, and the check with the period halved
 step flat-timing make REV=$rev flat-timing
 [ "$rev" = a0 ] && step flat-timing-selftest make flat-timing-selftest

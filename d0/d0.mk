@@ -45,3 +45,10 @@ d0-signoff:
 	$(MAKE) LEVEL=pme_top REV=d0 PARTITION_VIEWS=routed-views route gds && \
 	signoff run signoff/pme_top_d0.toml $(D0_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pme_top_d0 || status=1; \
 	exit $$status
+
+# The partitions' input budgets against the routed D0 top: the latest arrival at each group of
+# partition pins after the top's mean clock arrival, against the input delay of the partition's SDC
+.PHONY: partition-budgets
+partition-budgets:
+	$(MAKE) LEVEL=pme_top REV=d0 FROM=final SCRIPT=checks/partition_budgets.tcl \
+	  PARTITION_SDCS="pme_bank constraints/pme_bank.d0.func.sdc pme_result constraints/pme_result.d0.func.sdc" script
