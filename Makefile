@@ -348,10 +348,13 @@ ci-place:
 # Every level placed and drawn; the top builds the partitions' views first
 # Floorplan picture of the routed top for the README: partitions, macros and cells
 .PHONY: readme-picture
+# The README shows the newest revision
+README_PICTURE_REV = d0
 readme-picture:
-	$(MAKE) LEVEL=pme_top PARTITION_VIEWS=routed-views route
+	$(MAKE) LEVEL=pme_top REV=$(README_PICTURE_REV) PARTITION_VIEWS=routed-views route
 	mkdir -p doc/images
-	TOP_DEF=build/pme_top/final.def PARTITION_DEFS="pme_bank=build/pme_bank/final.def pme_result=build/pme_result/final.def" \
+	TOP_DEF=$(call rev_build,pme_top,$(README_PICTURE_REV))/final.def \
+	PARTITION_DEFS="$(foreach part,pme_bank pme_result,$(part)=$(call rev_build,$(part),$(README_PICTURE_REV))/final.def)" \
 	  LEFS="$(CELL_LEFS) $(SLICE_MACRO_LEFS)" PICTURE=doc/images/pme_top_routed.png PICTURE_WIDTH=1000 \
 	  $(PYTHON_EXE) flow/picture_floorplan.py
 
