@@ -199,3 +199,44 @@ Its plan was reviewed before the change was built, and the plan was corrected fo
      - minor
      - Only the unused region 0x60000 to 0xFFFFF and misaligned addresses get an error. Every other access keeps B0's OKAY.
      - ``test=axi_errors``, with each such access and its response and data checked against the reference model
+
+Review of revision D0
+---------------------
+
+Revision D0 is the 1.1 GHz grade, implemented anew at every level from C0's RTL.
+Its plan was reviewed before the build, and the plan was corrected for each finding below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 27 8 26 19
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1. An added pipeline stage fails the locked testbench.
+     - The testbench holds a packet with no held cycle in the 30 cycles before it to 17 cycles, so a register added at a bank's broadcast input gives "latency 18 cycles, limit 17" on almost every packet.
+     - serious
+     - D0 keeps A0's verdict-path stages and cycle behavior. Timing comes from threshold voltage first, and no stage was needed: D0's RTL differs from C0's only in the register files' clock gates.
+     - Every testbench run on D0's RTL and netlists, with ``FIGURE verdict_latency_cycles`` at 17 (runs 20 and 21)
+   * - D2. Fixed partition outlines leave no room for a faster netlist.
+     - A0's partitions start at 49.5% and 53.9%, so 5% more cell area would give 52.0% and 56.6% against 50% and 54%.
+     - serious
+     - Each D0 partition is sized from its own cell area at 50% or 54%. The result partition comes out 0.43 um wider than A0's and the bank one macro pitch taller, and the top keeps A0's outline and pins with 11.808 um channels.
+     - The own floorplan and cell target checks on D0 (``make REV=d0 layout-checks``) and sign-off's frozen check of the D0 top against C0 (run 21)
+   * - D3. Static IR at 1.1 GHz exceeds the partition and top shares.
+     - Scaled by the clock, the result partition's 0.75% and the top grid's 1.16% and 1.17% become about 0.83% and 1.28%.
+     - serious
+     - Each register file's read and write clocks are gated by their access enables (``d0/rtl.patch``), which takes the result partition from 62.9 mW at 1.0 GHz to 21.8 mW at 1.1 GHz on the register files' gated Liberty power. The sign-off configuration still charges each register file the specification's 0.99 mW for power and IR (``[power] macro_mw``), which gives 28.7 mW, and no strap needed strengthening.
+     - Sign-off's ir check at every D0 level and ``make REV=d0 flat-ir`` (run 21)
+   * - D4. The AXI4-Lite clock of the 1.1 GHz part was not stated.
+     - A 500 MHz fabric clock would make the bridge's single-cycle paths an unsynchronized crossing.
+     - minor
+     - ``axi_clk`` is generated from ``core_clk`` in both modes, divided by 2 (550 MHz) in the functional mode and by 1 at the shift rate, since the tester drives both clock ports at 10 ns while shifting.
+     - Sign-off's sdc and clocks checks of the D0 top (run 21)
+   * - D5. R20 would return on the floorplan where it overflowed.
+     - Holding the result partition's verdict and scan pins to its logic column overflowed global routing by 3 tracks in A0, and the plan brought it back without changing the cause.
+     - serious
+     - R20 is not taken up in D0, so A0's pin placement is kept and R20 stays open. D0's result partition needed its own routing changes to route with no overflow (run 20).
+     - The result partition's global route on D0 (runs 20 and 21)

@@ -4,19 +4,20 @@ Chinhoyi-PME integration guide
 Chinhoyi-PME is the payload signature matcher for one 25GbE port, and you place it once for each of the 16 ports of the network security processor.
 You integrate the top level ``pme_top`` as one hard block in ASAP7.
 It holds four instances of the bank partition ``pme_bank``, one result partition ``pme_result`` and its own logic, and it routes on M1 to M7, so you route over it on M8 and above.
-The slice takes ``core_clk`` at 1.0 GHz, ``axi_clk`` at 500 MHz and ``pb_clk`` at 1.1 GHz, and it is fed from your M8 straps.
+The slice takes ``core_clk`` at 1.0 GHz, ``axi_clk`` at 500 MHz and ``pb_clk`` at 1.1 GHz (D0: ``core_clk`` at 1.1 GHz and ``axi_clk`` at 550 MHz), and it is fed from your M8 straps.
 
-Three revisions are delivered.
+Four revisions are delivered.
 A0 is the slice as built by the flow, and B0 is A0 after one ECO round on each routed A0 database, with 10 ps of hold uncertainty and 120 ps of data transition.
 The ECO keeps the outline, pins, power grid, clock tree and scan order, so the outline, pin map, supplies and scan chains below hold for both revisions, and the tables give A0 and B0 side by side wherever a figure differs.
 C0 is B0 with AXI4-Lite error responses, made by a functional ECO on the routed B0 top that keeps B0's partitions as they are.
-What C0 changes for you is in `Revision C0`_, and everything else in this guide holds for C0 as for B0.
+D0 is the 1.1 GHz grade with C0's function, built anew at every level, and it keeps A0's outline, pins and supply straps.
+What C0 changes for you is in `Revision C0`_ and what D0 changes in `Revision D0`_, and everything else in this guide holds for C0 as for B0.
 
-This guide goes with release 1.1 of the slice.
-Its figures come from run 19, which ran ``make signoff C0_SIGNOFF_FLAGS=--record`` with 8 threads on a clean clone of commit b128439 and an empty build folder, in 151 minutes.
-It routed and signed off every level of A0, built B0 by the ECO round on each routed A0 level and signed it off, built C0's top by its change on the routed B0 top and signed it off, and then ran the project's own checks on all three revisions.
-Every A0 and B0 layout of run 19 is the same, byte for byte in its final DEF, as in run 18 (release 1.0), so the figures below that name run 18 hold for run 19 too.
-The hand-off views, their sizes and the read-back check in `Hand-off views`_ come from ``make views`` at commit cef2fd4 on run 18's layouts, and C0's from ``make views`` on C0's layout, which is the same in the build it was made in and in run 19.
+This guide goes with release 1.2 of the slice.
+Its figures come from run 21, which ran ``make signoff D0_SIGNOFF_FLAGS=--record`` with 8 threads on a clean clone and an empty build folder, in 151 minutes.
+It routed and signed off every level of A0, B0 and C0, with every final DEF the same byte for byte as in runs 18 and 19, then built and signed off every level of D0, and ran the project's own checks on all four revisions.
+So the figures below that name run 18 or 19 hold for run 21 too.
+The hand-off views, their sizes and the read-back check in `Hand-off views`_ come from ``make views`` at commit cef2fd4 on run 18's layouts, C0's from ``make views`` on C0's layout, and D0's from ``make views`` at commit 7b27ce5 on run 21's layouts.
 What you see at the ports and registers is specified in *Chinhoyi-PME ports and registers*, and the floorplan, clocking and budgets are derived in the *Chinhoyi-PME plan*.
 
 Outline
@@ -725,6 +726,72 @@ C0's constraints are B0's, with 10 ps of hold uncertainty and 120 ps of data tra
 ``make views`` writes C0's views of the top alone into ``build/views/c0/pme_top/``.
 The partitions of C0 are B0's, so you take their views from ``build/views/b0/``, and the C0 top's Liberty views were made with them.
 
+Revision D0
+-----------
+
+D0 is the 1.1 GHz grade of the slice.
+It has C0's function, with C0's AXI4-Lite responses, and it drops into the same place in your chip: its outline, ports, pins, pin order and supply straps on M7 are those of A0 to C0, so the top's LEF and pin file have the same pins in the same places, and sign-off's frozen check holds the D0 top to the routed C0 top.
+Every level is built anew, so D0's partitions, trees, scan order and hand-off views are its own, and you take all of D0's views from ``build/views/d0/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Period in ``func``
+     - Use and relation
+   * - ``core_clk``
+     - 0.909 ns
+     - Partitions and the top's datapath
+   * - ``axi_clk``
+     - 1.818 ns
+     - AXI4-Lite, divided by two from ``core_clk`` by your chip as for A0, so the paths between the two stay single-cycle paths
+   * - ``pb_clk``
+     - 0.909 ns
+     - Pass-through bus only, asynchronous to both other clocks
+
+Every clock runs at 10 ns in ``shift``, where the constraints declare ``axi_clk`` as generated from ``core_clk`` without division, since your tester drives both pins at the shift rate.
+The setup uncertainty is 27.3 ps on ``core_clk`` and ``pb_clk``, 54.5 ps on ``axi_clk`` and 300 ps in ``shift``, the hold uncertainty is 10 ps in every mode, and the maximum transition is 120 ps on data and 100 ps on clocks.
+The slice's port budgets are A0's in picoseconds (`Port budgets`_), because your wires and logic around the slice do not get faster with the clock, so the top's first payload register keeps 909 − 400 − 27.3 = 482 ps.
+The resets are timed to their synchronizers within one period of their own clock, 909 ps for ``core_rst_n`` and ``pb_rst_n`` and 1,818 ps for ``axi_rst_n``.
+
+The verdict latency is A0's, 17 cycles of ``core_clk`` from the last word to the verdict and 18 after a held cycle, so at 1.1 GHz a verdict comes 15.5 ns after the last word.
+The slice accepts one word per cycle on the workload, 1,100 Mwords/s at 1.1 GHz.
+The testbench's ``throughput_mwps`` figure counts accepted words per 1,000 cycles, so it reads 1000.0 at any clock, and the figure is held to 781.25, which at 1.1 GHz is the stricter bar.
+
+The D0 top draws 130.6 mW on the testbench's workload in the sign-off, with each partition's own power inside it.
+The result partition's eight register files are clocked only on an access (``d0/rtl.patch``), which takes the partition from 62.9 mW at 1.0 GHz in A0 to 28.7 mW at 1.1 GHz, counting each register file at the specification's 0.99 mW where its gated Liberty power is 0.14 to 0.22 mW.
+``make REV=d0 flat-ir`` gives 0.64% on VDD and 0.59% on VSS for the whole slice against 2%, 0.24% on VDD and 0.23% on VSS for the top's grid to ``u_result``'s pins against 1.2%, and at most 0.43% for a partition's own grid against 0.8%.
+The M7 straps and the feed points of `Supplies and IR drop`_ hold for D0, and no strap was strengthened.
+
+.. list-table:: D0 at sign-off (run 21, setup at SS and hold at the worst corner, in ``func``)
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup
+     - Hold
+     - Die, um
+   * - ``pme_bank``
+     - SIGNOFF PASS
+     - +21.8 ps
+     - +7.6 ps
+     - 65.880 x 257.040
+   * - ``pme_result``
+     - SIGNOFF PASS
+     - +76.2 ps
+     - +4.5 ps
+     - 62.208 x 257.040
+   * - ``pme_top``
+     - SIGNOFF OPEN
+     - +18.3 ps
+     - +6.1 ps
+     - 393.288 x 282.960
+
+The partitions are sized from their own cell area at 50% and 54%, so the bank stands one macro pitch taller than A0's and the result partition 0.43 um wider, and the four channels are 11.808 um wide.
+Their port budgets follow A0's split of the shorter period: a partition input driven from one top register across the die keeps 381.7 ps inside the partition, and the other groups are in the partitions' constraints (``constraints/LEVEL.d0.func.sdc``).
+D0's hand-off SDC of each partition is written in OpenSTA against the register that sign-off takes, so read back it gives the sign-off's setup slack (``make REV=d0 LEVEL=pme_bank handoff-sdc``: +21.8 ps, as sign-off for the bank and +76.2 ps, as sign-off for the result partition).
+The result partition's ``vd_ready`` budget of 450 ps outside is below the 514.5 ps after the mean clock arrival at which the D0 top delivers it (``make partition-budgets``), so if you time that partition alone, allow it 530 ps there.
+
 Hand-off views
 --------------
 
@@ -882,10 +949,11 @@ The reference pins in the top's written SDC arrive within 3.7 ps of the sign-off
 Open items
 ----------
 
-Release 1.1 delivers A0, B0 and C0 from run 19, and no revision is signed off in full at the top.
-In run 19 the bank and the result partition give SIGNOFF PASS in A0 and in B0, and in run 18 they passed the sign-off's release bars too, which allow nothing open.
-The top stands at SIGNOFF OPEN in all three revisions, on its ir and drc checks alone, which are faults of the sign-off command and are listed in ``signoff/pending`` with reasons that begin with ``tool:``.
-``make flat-ir`` stands in for the ir check and ``make nested-pins`` for the drc check, and both pass on A0, B0 and C0.
+Release 1.2 delivers A0, B0, C0 and D0 from run 21, and no revision is signed off in full at the top.
+In run 21 the bank and the result partition give SIGNOFF PASS in A0, B0 and D0, and in run 18 the A0 and B0 partitions passed the sign-off's release bars too, which allow nothing open.
+The top stands at SIGNOFF OPEN in all four revisions, on its ir and drc checks alone, which are faults of the sign-off command and are listed in ``signoff/pending`` with reasons that begin with ``tool:``.
+``make flat-ir`` stands in for the ir check and ``make nested-pins`` for the drc check, and both pass on every revision.
+D0's figures are in `Revision D0`_, where its top reads 1.75% and 1.93% in the ir check and 3,312 M4.W.3 markers in the drc check.
 
 .. list-table::
    :header-rows: 1
