@@ -159,8 +159,8 @@ Own checks
 
 On D0, ``make partition-budgets`` fails on ``u_result``'s ``vd_ready``, which the top delivers 514.5 ps after its mean clock arrival against the partition's 450 ps outside.
 The slice's own 450 ps outside that pin is followed by the top's input buffer and reset gate, so the derived budget is about 530 ps.
-Three attempts to give the partition that budget failed at global route. With 530 ps the synthesized netlist changed and the first route overflowed by 2 tracks at the register files' junction and beside the lower rule tables. With 5% of the tracks kept back it routed globally, but detailed routing ended with 613 markers. At placement densities of 0.76 and 0.80 the first route overflowed by 7 and 5 tracks.
-The partition keeps 450 ps, which leaves its own path from ``vd_ready`` about 115 ps to spare, and flat timing times the path as built.
+Three attempts to give the partition that budget failed to route. With 530 ps the synthesized netlist changed and the first route overflowed by 2 tracks at the register files' junction and beside the lower rule tables. With 5% of the tracks kept back it routed globally, but detailed routing ended with 613 markers. At placement densities of 0.76 and 0.80 the first route overflowed by 7 and 5 tracks.
+The partition keeps 450 ps. The top's sign-off times the path as built, through the partition's Liberty view, at +18.3 ps, its worst setup path, and flat timing across the levels passes at +25.0 ps.
 
 Hand-off views
 --------------
@@ -253,7 +253,7 @@ Further draws ran beside runs 20 and 21 on the released layouts, each with its o
      - M4.W.3 in 1 of 1
 
 No draw found a judged marker at a partition, and at the tops only the M4.W.3 class, every marker of which lies on a nested SRAM supply pin.
-The draws cover the die unevenly: the same windows along the die's edges and the partitions' SRAM edges come up in most draws, so each new draw adds few windows, and the layouts listed above still have windows that the deck has never checked.
+The draws cover the die unevenly, so each new draw adds fewer windows: 44 of the C0 top's windows came up in all six of its seeded draws, most of them along the die's west and east edges, and 328 in one alone. Every layout listed above still has windows that the deck has never checked.
 The D0 levels had their release draw alone, in which the bank and the result partition were clean and the top found only M4.W.3.
 
 Not run
