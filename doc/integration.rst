@@ -796,9 +796,9 @@ Hand-off views
 --------------
 
 ``make views`` writes the hand-off views of every revision, from each level's routed database and GDS.
-A0 comes from ``build/LEVEL/``, B0 from the ECO's ``build/LEVEL_b0/`` and C0's top from ``build/pme_top_c0/``, and the views go to ``build/views/REV/LEVEL/``.
+A0 comes from ``build/LEVEL/``, B0 from the ECO's ``build/LEVEL_b0/``, C0's top from ``build/pme_top_c0/`` and D0 from ``build/LEVEL_d0/``, and the views go to ``build/views/REV/LEVEL/``.
 The target fails on the first level whose database, GDS or constraints are missing and names the file, so a hand-off never goes out short of a level.
-``make views REVISIONS=a0`` builds A0 alone, and ``REVISIONS="a0 b0"`` leaves C0 out.
+``make views REVISIONS=a0`` builds A0 alone, and ``REVISIONS="a0 b0"`` leaves C0 and D0 out.
 The target never routes a level, so you route and sign off first (``make signoff``).
 The top's Liberty and LEF views are made with its partitions' hand-off views of the same revision.
 

@@ -54,7 +54,7 @@ Closed in every revision:
 - Specification, reference model, RTL of every unit at full size, and a self-checking testbench of eleven runs (twelve on C0 and D0) that passes on the RTL, on both netlists of every level from random starts, and on the RTL as the mutation run reads it. The random runs repeat exactly with their seed ([runs/15](runs/15_tests_mutants_repeat.rst)). The cases of the second design review (R16 to R19) are directed tests; R17 was a fault and is fixed.
 - Mutation checks at every level pass their bars. The mutants that the benches leave alive are each proved to change no output of their level, against the units around them (`make mutant-proofs`, eleven proofs, in CI), or a test was added that catches them ([runs/19](runs/19_c0_release.rst)). D0's three survivors in run 21 are mutants that these proofs already cover, in RTL that D0 keeps byte for byte ([runs/21](runs/21_d0_release.rst)).
 - Line and branch coverage above 90%, in CI.
-- Every level meets its utilization start and its die-area goal, and global routing ends with no overflow at every level, where the flow stops on any ([runs/13](runs/13_result_outline_54.rst), [runs/14](runs/14_global_route_overflow.rst), [runs/20](runs/20_d0_first_pass.rst)).
+- Every level meets its utilization start, every level with a die-area goal meets it (the D0 top keeps A0's 111,285 um²), and global routing ends with no overflow at every level, where the flow stops on any ([runs/13](runs/13_result_outline_54.rst), [runs/14](runs/14_global_route_overflow.rst), [runs/20](runs/20_d0_first_pass.rst)).
 - Every check of `signoff` at the bank and the result partition in A0, B0 and D0, and every check but ir and drc at the top in all four revisions, which are open as faults of the command (below).
 - B0 by a scripted ECO round on each routed A0 level (`eco/eco.mk`), and C0 by a scripted functional change on the routed B0 top (`eco/c0.mk`, `eco/c0.tcl`), each held by sign-off's frozen check ([runs/16](runs/16_b0_eco.rst), [runs/19](runs/19_c0_release.rst)). The C0 change stops with a message when an added cell has no placed neighbour (`make c0-neighbour-selftest`).
 - D0 at 1.1 GHz at every level, from the same verdict-path stages as A0 (D1), with each partition sized from its own cell area (D2), the register files' clocks gated, which takes the result partition from 62.9 mW at 1.0 GHz to 28.7 mW at 1.1 GHz with each register file charged 0.99 mW (D3), `axi_clk` generated from `core_clk` in both modes (D4), and the top's outline, ports, pins and pin order held to the routed C0 top by sign-off's frozen check ([runs/20](runs/20_d0_first_pass.rst), [runs/21](runs/21_d0_release.rst), [doc/design_review.rst](doc/design_review.rst)).
