@@ -179,7 +179,7 @@ DRC windows
 -----------
 
 Sign-off's drc runs the kit's deck on a sample of 10 um windows, 37 of a partition's 182 and 232 of the top's 1,160, drawn anew with each ``--seed``.
-Further draws ran beside runs 20 and 21 on the released layouts, each with its own ``--out``, C0's top and B0's partitions first, until the release run needed the cores.
+Further draws ran beside runs 20 and 21 on the released layouts, each with its own ``--out``, C0's top and B0's partitions first, paused while the release run needed the cores, and then on D0's partitions.
 ``runs/drc_windows.py`` counts the windows that the draws checked on each layout. The A0 and B0 layouts are run 19's, which run 21 rebuilt byte for byte in their final DEFs, and the release draw is run 19's own sign-off run.
 
 .. list-table:: Windows checked by the draws (``runs/drc_windows.py``)
@@ -234,16 +234,16 @@ Further draws ran beside runs 20 and 21 on the released layouts, each with its o
      - 478
      - M4.W.3 in 7 of 7
    * - pme_bank_d0
-     - release
+     - release, 11, 12, 13
      - 37 of 182
-     - 37 of 182
-     - 145
+     - 90 of 182
+     - 92
      - none
    * - pme_result_d0
-     - release
+     - release, 11, 12, 13
      - 37 of 182
-     - 37 of 182
-     - 145
+     - 80 of 182
+     - 102
      - none
    * - pme_top_d0
      - release
@@ -254,7 +254,7 @@ Further draws ran beside runs 20 and 21 on the released layouts, each with its o
 
 No draw found a judged marker at a partition, and at the tops only the M4.W.3 class, every marker of which lies on a nested SRAM supply pin.
 The draws cover the die unevenly, so each new draw adds fewer windows: 44 of the C0 top's windows came up in all six of its seeded draws, most of them along the die's west and east edges, and 328 in one alone. Every layout listed above still has windows that the deck has never checked.
-The D0 levels had their release draw alone, in which the bank and the result partition were clean and the top found only M4.W.3.
+The D0 partitions had three more draws after run 21, all clean, and the D0 top had its release draw alone, which found only M4.W.3.
 
 Not run
 -------

@@ -67,7 +67,7 @@ Open:
 
 - The top's ir items, in every revision (`tool:` in `signoff/pending`): the top's static IR check attaches each partition's whole power to one node, at `u_result`, and reads 3.82% on VDD and 4.30% on VSS in A0 to C0 and 1.75% and 1.93% in D0, against 1.2%. `make flat-ir` stands in, with every partition's cells, macros and grid in place: in A0 to C0 the whole slice drops 1.40% on each rail against 2% and the top's grid 1.16% and 1.17% to `u_result`'s pins against 1.2%, and in D0 0.64% on VDD and 0.59% on VSS and 0.24% on VDD and 0.23% on VSS to `u_result`'s pins ([runs/17](runs/17_closure_rebuild.rst) quotes the lines).
 - The top's drc item `rule/M4.W.3`, in every revision (`tool:` in `signoff/pending`): the top's DRC draws the SRAMs nested in the partitions' GDS without their LEF pins, so the partitions' M4 via landings on the SRAM supply rails stand alone. Run 21 found 2,836 markers in A0 to C0 and 3,312 in D0. `make nested-pins` stands in and shows every marker on such a rail, and the partitions' own runs, which add the pins, pass drc.
-- The sign-off's drc checks a sample of each die's 10 um windows, not the whole die. Further draws (`--seed`) beside run 21 brought the windows checked at least once to 108 of 182 for B0's bank and 105 for its result partition (ten draws), 682 of 1,160 for the C0 top (seven draws) and 576 and 574 for the A0 and B0 tops (five draws), so the rest have never been checked by the kit's deck, and no judged marker outside the top's M4.W.3 class was found in them ([runs/21](runs/21_d0_release.rst)).
+- The sign-off's drc checks a sample of each die's 10 um windows, not the whole die. Further draws (`--seed`) beside run 21 brought the windows checked at least once to 108 of 182 for B0's bank and 105 for its result partition (ten draws), 682 of 1,160 for the C0 top (seven draws), 576 and 574 for the A0 and B0 tops (five draws), and 90 and 80 of 182 for D0's bank and result partition (four draws), so the rest have never been checked by the kit's deck, and no judged marker outside the top's M4.W.3 class was found in them ([runs/21](runs/21_d0_release.rst)).
 - D0's result partition budget for `vd_ready` (450 ps outside) is below what the D0 top uses, 514.5 ps after the top's mean clock arrival, because the slice's own 450 ps outside is followed by the top's input buffer and reset gate (`make partition-budgets`, the one D0 own check that fails). A budget of 530 ps changed the result partition's synthesized netlist, and its global route then overflowed by 2 tracks; with 5% of the tracks kept back detailed routing ended with 613 markers, and placement densities of 0.76 and 0.80 overflowed by 7 and 5 tracks. The top's sign-off times the path as built, through the partition's Liberty view, at +18.3 ps, its worst setup path, and flat timing across the levels passes at +25.0 ps ([runs/21](runs/21_d0_release.rst)).
 - R20 of the third design review (the result partition's verdict and scan pins are not held to the logic column), in every revision: held there in A0, global routing overflowed by 3 tracks, and D0 keeps A0's pin placement (D5).
 - The B0 and C0 sign-off configurations can't restate B0's 10 ps and 120 ps, since the locked limits already set A0's values; B0's constraints carry them, and the slack and electrical checks time those. D0's locked limits state them.
