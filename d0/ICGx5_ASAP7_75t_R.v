@@ -7,14 +7,12 @@ module ICGx5_ASAP7_75t_R (
   output wire GCLK
 );
 
-  reg enable_latched;
-
-  // Latch the enable while the clock is low
-  always @(CLK or ENA or SE) begin
-    if (!CLK)
-      enable_latched = ENA | SE;
-  end
-
-  assign GCLK = CLK & enable_latched;
+  // Gate as the smaller cell does, which the clock tree resizes to this one
+  ICGx4_ASAP7_75t_R u_gate (
+    .CLK (CLK),
+    .ENA (ENA),
+    .SE  (SE),
+    .GCLK(GCLK)
+  );
 
 endmodule
