@@ -262,7 +262,7 @@ $(HANDOFF_DIR)/views.stamp: FORCE
 	@for file in $(HANDOFF_INPUTS); do \
 	  test -f $$file || { echo "views: FAIL, $(REV) of $(LEVEL) has no $$file: $(HANDOFF_MISSING)"; exit 1; }; \
 	done
-	$(call stamp,$(HANDOFF_INPUTS) flow/open.tcl flow/abstract.tcl flow/views.tcl flow/pin_map.py flow/$(LEVEL).mk constraints/common.sdc,$(LAYOUT_SETTINGS) $(ROUTE_SETTINGS))
+	$(call stamp,$(HANDOFF_INPUTS) flow/open.tcl flow/abstract.tcl flow/views.tcl flow/pin_map.py flow/$(LEVEL).mk constraints/common.sdc $(if $(HANDOFF_BUDGETS),flow/handoff_sdc.tcl flow/read_routed.tcl),$(LAYOUT_SETTINGS) $(ROUTE_SETTINGS))
 
 $(HANDOFF_DIR)/$(LEVEL).done: $(HANDOFF_DIR)/views.stamp
 	@echo "views: $(REV) $(LEVEL) from $(HANDOFF_FROM)"

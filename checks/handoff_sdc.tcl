@@ -1,15 +1,7 @@
 # Hand-off SDC read back
 
 # Time the routed partition with its hand-off constraints alone
-foreach lib [concat $::env(SS_LIBS) $::env(MACRO_LIBS)] {
-  read_liberty $lib
-}
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-  read_lef $lef
-}
-read_def $::env(DEF_FILE)
-read_spef $::env(SPEF_FILE)
+source flow/read_routed.tcl
 read_sdc $::env(HANDOFF_SDC)
 
 # Compare the worst setup slack with sign-off's at SS

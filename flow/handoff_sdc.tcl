@@ -4,15 +4,7 @@
 # The layout tool's own search for the register nearest the mean clock arrival
 # took one 10 ps later than sign-off's in release 1.0, so the hand-off SDC is
 # written here in OpenSTA, from the sign-off run's wires at SS.
-foreach lib [concat $::env(SS_LIBS) $::env(MACRO_LIBS)] {
-  read_liberty $lib
-}
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-  read_lef $lef
-}
-read_def $::env(DEF_FILE)
-read_spef $::env(SPEF_FILE)
+source flow/read_routed.tcl
 
 # Set the budgets after the tree, as sign-off does
 set ::clock_tree_built 1
