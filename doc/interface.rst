@@ -261,6 +261,35 @@ An access returns its response at most 40 ``axi_clk`` cycles after its address i
      - As in B0, so an aligned offset that no register uses reads as zero and a write to a read-only register is dropped
 
 A misaligned read of the identification register (0x50001 to 0x50003) therefore returns zero in C0, where B0 returns the identification value.
+Revision D0 answers as C0.
+
+Revision E0 adds the table write lock ``TABLE_LOCK`` (see the top registers).
+While the lock is set, a write that would change a prefix, a suffix entry or a rule is refused, and every other access is answered as in C0.
+The blocked writes are the aligned writes to ``PREFIX_VALUE`` and ``PREFIX_MASK`` (bank offsets 0x0000 to 0x07FF), to ``SUFFIX_WRITE`` (bank offset 0x0840) and to ``RULE_WRITE`` (0x40010).
+
+.. list-table:: Responses of revision E0, in order of precedence
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Access
+     - Response
+     - Effect
+   * - Address in the unused region, 0x60000 to 0xFFFFF
+     - DECERR (``2'b11``)
+     - As in C0
+   * - Address bits 1:0 not zero, in a used region
+     - SLVERR (``2'b10``)
+     - As in C0, so a misaligned write to 0x50011 leaves the lock as it is
+   * - Blocked write with the lock set
+     - SLVERR (``2'b10``)
+     - No register, table or counter changes
+   * - Every other access
+     - OKAY (``2'b00``)
+     - As in C0
+
+The slave decides whether a write is blocked on ``axi_clk`` when it starts the access, so a write accepted after the response to the write that sets the lock is blocked, and one accepted before the lock write is carried out.
+A blocked write takes no longer than an OKAY write to the same region.
+With the lock clear, E0 behaves as D0 at every port.
 Handshakes, the order of accesses and the 40-cycle bound are the same in every revision, and an error access takes no longer than an OKAY access to the same region.
 ``axi_bresp`` and ``axi_rresp`` are valid only while ``axi_bvalid`` or ``axi_rvalid`` is high.
 
@@ -451,6 +480,12 @@ Top registers:
      - ``PACKETS``
      - R
      - Packets accepted since the core reset, modulo 2\ :sup:`32`
+   * - 0x0010
+     - ``TABLE_LOCK``
+     - RW
+     - E0 only. A read returns ``{31'b0, lock}``. A write with ``wdata[0]`` = 1 sets ``lock``, and a write with ``wdata[0]`` = 0 leaves it as it is. Reset 0. In D0 and earlier revisions the offset reads as zero and a write to it is dropped
+
+Only a reset clears ``TABLE_LOCK``, as the reset table gives.
 
 Programming
 -----------
@@ -459,6 +494,10 @@ The SRAMs are not cleared by any reset, so software must write every entry that 
 The order is: suffix entries and rules, then counter clears, then prefix values, then masks.
 To change a prefix, clear its mask, rewrite its suffix entries and value, and set the mask again. This holds while packets are in flight, because clearing the mask drops the prefix's matches that have not yet read their entries.
 To withdraw a suffix entry or a rule under traffic, write it with ``valid`` clear.
+
+In E0, set ``TABLE_LOCK`` once every table is loaded.
+From then on no prefix, suffix entry or rule can be changed until a reset, while every table, counter and status register stays readable and the counters can still be cleared.
+After a core reset you must load the prefixes again, which the lock allows, because the core reset clears both the prefix masks and the lock, and then set the lock again.
 
 Tables under traffic
 --------------------
@@ -486,6 +525,8 @@ The outcome wherever two requests meet on one resource is as follows.
      - The copy is of the last verdict assembled before the write takes effect. Its ``seq`` says which packet it is, and the 16 entries always come from that one packet
    * - Verdict FIFO full
      - The input stops accepting new packets; packets already accepted always find room
+   * - ``TABLE_LOCK`` write and other accesses (E0)
+     - The slave starts writes one at a time in the order they are accepted, and the lock is set when the lock write starts. A write accepted before the lock write is carried out. Every write accepted after it, and so every write accepted after its response, is blocked. Lookups, verdicts and counter increments are not affected by the lock
 
 Resets
 ------
@@ -501,9 +542,9 @@ The outputs stay low until both have been released, so no port accepts a transfe
    * - Reset
      - Effect
    * - ``core_rst_n``
-     - ``pl_ready`` and ``vd_valid`` go low. The packets in flight and the verdicts in the FIFO are dropped, and no verdict is sent for them. Prefix masks are cleared. The packet sequence number, ``PACKETS``, ``VERDICTS`` and ``STATUS`` start again from 0. The hit list snapshot reads as zero. SRAM contents, so also counters and rules, are kept, and so are ``SUFFIX_DATA``, ``RULE_DATA`` and the ``COUNT_HI`` capture. The AXI-Lite ready outputs go low at the latest one ``axi_clk`` cycle after the core reset's first stage and stay low until the core reset ends. An access that was accepted before is carried out after the core reset ends, and then returns its response
+     - ``pl_ready`` and ``vd_valid`` go low. The packets in flight and the verdicts in the FIFO are dropped, and no verdict is sent for them. Prefix masks are cleared. The packet sequence number, ``PACKETS``, ``VERDICTS`` and ``STATUS`` start again from 0. The hit list snapshot reads as zero. SRAM contents, so also counters and rules, are kept, and so are ``SUFFIX_DATA``, ``RULE_DATA`` and the ``COUNT_HI`` capture. In E0, ``TABLE_LOCK`` is cleared while the core reset is in effect, so that the prefixes can be loaded again. The AXI-Lite ready outputs go low at the latest one ``axi_clk`` cycle after the core reset's first stage and stay low until the core reset ends. An access that was accepted before is carried out after the core reset ends, and then returns its response
    * - ``axi_rst_n``
-     - The AXI-Lite ready and valid outputs go low, and the response of an access in flight is lost. The access itself may still take effect. An access accepted after the reset is started only once that access has ended, so it always returns its own data. Payload traffic and verdicts continue undisturbed
+     - The AXI-Lite ready and valid outputs go low, and the response of an access in flight is lost. The access itself may still take effect. An access accepted after the reset is started only once that access has ended, so it always returns its own data. Payload traffic and verdicts continue undisturbed. In E0, ``TABLE_LOCK`` is cleared
    * - ``pb_rst_n``
      - Both pass-through stages are cleared, so ``pbo_data`` reads zero from the third ``pb_clk`` edge after the reset is seen until new data has passed through
 
