@@ -108,20 +108,29 @@ $(BUILD)/synth.v: $(BUILD)/synth.stamp
 
 # Layout stages, each from the database of the one before
 
-1_floorplan_INPUTS    = $(BUILD)/synth.v flow/floorplan.tcl flow/$(LEVEL).floorplan.tcl
-2_scan_swap_INPUTS    = $(BUILD)/1_floorplan.odb flow/scan_swap.tcl
-3_power_INPUTS        = $(BUILD)/2_scan_swap.odb flow/power.tcl flow/$(LEVEL).power.tcl
-4_global_place_INPUTS = $(BUILD)/3_power.odb flow/global_place.tcl $(wildcard flow/$(LEVEL).place.tcl)
-5_scan_stitch_INPUTS  = $(BUILD)/4_global_place.odb flow/scan_stitch.tcl
-6_detail_place_INPUTS = $(BUILD)/5_scan_stitch.odb flow/detail_place.tcl
-7_cts_INPUTS          = $(BUILD)/6_detail_place.odb flow/$(7_cts_SCRIPT).tcl flow/boundary.tcl
-8_grt_INPUTS          = $(BUILD)/7_cts.odb flow/global_route.tcl flow/boundary.tcl
-9_drt_INPUTS          = $(BUILD)/8_grt.odb flow/detail_route.tcl
-final_INPUTS          = $(BUILD)/9_drt.odb flow/final.tcl
-script_of = $(or $($(1)_SCRIPT),$(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1)))
-7_cts_SCRIPT ?= clock_tree
-8_grt_SCRIPT = global_route
-9_drt_SCRIPT = detail_route
+# Each stage runs flow/$(X_SCRIPT).tcl, and its inputs follow that setting
+1_floorplan_SCRIPT    ?= floorplan
+2_scan_swap_SCRIPT    ?= scan_swap
+3_power_SCRIPT        ?= power
+4_global_place_SCRIPT ?= global_place
+5_scan_stitch_SCRIPT  ?= scan_stitch
+6_detail_place_SCRIPT ?= detail_place
+7_cts_SCRIPT          ?= clock_tree
+8_grt_SCRIPT          ?= global_route
+9_drt_SCRIPT          ?= detail_route
+final_SCRIPT          ?= final
+stage_script = flow/$($(1)_SCRIPT).tcl
+
+1_floorplan_INPUTS    = $(BUILD)/synth.v $(call stage_script,1_floorplan) flow/$(LEVEL).floorplan.tcl
+2_scan_swap_INPUTS    = $(BUILD)/1_floorplan.odb $(call stage_script,2_scan_swap)
+3_power_INPUTS        = $(BUILD)/2_scan_swap.odb $(call stage_script,3_power) flow/$(LEVEL).power.tcl
+4_global_place_INPUTS = $(BUILD)/3_power.odb $(call stage_script,4_global_place) $(wildcard flow/$(LEVEL).place.tcl)
+5_scan_stitch_INPUTS  = $(BUILD)/4_global_place.odb $(call stage_script,5_scan_stitch)
+6_detail_place_INPUTS = $(BUILD)/5_scan_stitch.odb $(call stage_script,6_detail_place)
+7_cts_INPUTS          = $(BUILD)/6_detail_place.odb $(call stage_script,7_cts) flow/boundary.tcl
+8_grt_INPUTS          = $(BUILD)/7_cts.odb $(call stage_script,8_grt) flow/boundary.tcl
+9_drt_INPUTS          = $(BUILD)/8_grt.odb $(call stage_script,9_drt)
+final_INPUTS          = $(BUILD)/9_drt.odb $(call stage_script,final)
 
 # Repair after the tree times both corners of hold in one session
 7_cts_CORNERS = SS FF
@@ -152,7 +161,7 @@ $(BUILD)/%.stamp: FORCE
 $(BUILD)/%.odb: $(BUILD)/%.stamp
 	@echo "layout: $(LEVEL) $*"
 	STAGE=$* BUILD_DIR=$(BUILD) SDC_FUNC=$(SDC_FUNC) $(LAYOUT_SETTINGS) $($*_SETTINGS) $(if $($*_CORNERS),CORNERS="$($*_CORNERS)") \
-	$(pnr) flow/$(call script_of,$*).tcl 2>&1 | tee $(BUILD)/$*.log
+	$(pnr) $(call stage_script,$*) 2>&1 | tee $(BUILD)/$*.log
 
 # Reports of the placed level
 $(BUILD)/reports.stamp: FORCE

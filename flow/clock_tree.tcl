@@ -11,22 +11,50 @@ estimate_parasitics -placement
 
 # Take the SRAMs' clock pins off the clock net
 # The tree builder would put them on a macro tree of their own, clocked far
-# ahead of the registers, and hold repair would then pay for the gap.
+# ahead of the registers, and hold repair would then pay for the gap. With
+# CTS_KEEP_GATED_MACROS set, a pin behind a clock gate stays on its gate,
+# which is a sink of the tree.
+proc gated_net {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal] && [regexp {^ICG} [[[$term getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set keep_gated [expr {[info exists ::env(CTS_KEEP_GATED_MACROS)] && $::env(CTS_KEEP_GATED_MACROS)}]
 set sram_clock_pins {}
+set gated_pins 0
 foreach inst [$block getInsts] {
   if {![regexp {^fake} [[$inst getMaster] getName]]} continue
   foreach term [$inst getITerms] {
     if {![regexp {^[rw]?clk$} [[$term getMTerm] getName]]} continue
+    if {$keep_gated && [gated_net [$term getNet]]} {
+      incr gated_pins
+      continue
+    }
     lappend sram_clock_pins $term
     $term disconnect
   }
 }
-puts "clock tree: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
+puts "clock tree: [llength $sram_clock_pins] SRAM clock pins taken off the tree, $gated_pins left on their gates"
 
 # Give every clock gate the drive for its gated net
+# A gate whose one load is a macro's clock pin takes CTS_MACRO_GATE_CELL,
+# which is the common gate cell unless set.
 set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
+set macro_gate_master $gate_master
+if {[info exists ::env(CTS_MACRO_GATE_CELL)] && $::env(CTS_MACRO_GATE_CELL) ne ""} {
+  set macro_gate_master [[ord::get_db] findMaster $::env(CTS_MACRO_GATE_CELL)]
+}
 foreach inst [$block getInsts] {
-  if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+  if {![regexp {^ICG} [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm GCLK]
+  set loads [lsearch -all -inline -not [[$output getNet] getITerms] $output]
+  if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+    $inst swapMaster $macro_gate_master
+  } else {
     $inst swapMaster $gate_master
   }
 }

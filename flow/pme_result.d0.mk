@@ -5,11 +5,12 @@ include flow/pme_result.mk
 SOURCES    = $(call design_files,designs/pme_result_d0.json)
 SDC_FUNC   = constraints/pme_result.d0.func.sdc
 SDC_SHIFT  = constraints/pme_result.d0.shift.sdc
-LEVEL_INPUTS += flow/pme_result.d0.mk flow/clock_tree.d0.tcl
+LEVEL_INPUTS += flow/pme_result.d0.mk
 
 # Clock tree
 # Register file clock pins behind their gates stay there.
-7_cts_SCRIPT = clock_tree.d0
+CTS_KEEP_GATED_MACROS = 1
+LAYOUT_SETTINGS += CTS_KEEP_GATED_MACROS=$(CTS_KEEP_GATED_MACROS)
 
 # Floorplan
 # The first D0 route overflowed by 1 track on M2 at (33.1, 69.5) um, in the
@@ -34,7 +35,5 @@ LAYOUT_SETTINGS += CTS_MACRO_GATE_CELL=$(CTS_MACRO_GATE_CELL)
 # Power grid
 # Every macro pin edge lies 0.5 um or more from a strap pair at this offset,
 # where A0's 1.0 um put one 72 nm from the east register files' pin edge.
-3_power_SCRIPT = pme_result.d0.power
 STRAP_OFFSET = 1.6
-LEVEL_INPUTS += flow/pme_result.d0.power.tcl
 LAYOUT_SETTINGS += STRAP_OFFSET=$(STRAP_OFFSET)

@@ -4,7 +4,12 @@
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width $::env(STRAP_WIDTH) -spacing 0.24 -pitch $::env(STRAP_PITCH) -offset 1.0
+# The straps start STRAP_OFFSET into the core, 1.0 um unless set. D0's wider
+# outline put a pair at 1.0 um over the west pin edge of the east register
+# files, where its M4 via landings stood 24 nm from the wires on their pins.
+set strap_offset [expr {[info exists ::env(STRAP_OFFSET)] ? $::env(STRAP_OFFSET) : 1.0}]
+add_pdn_stripe -grid core -layer M5 -width $::env(STRAP_WIDTH) -spacing 0.24 -pitch $::env(STRAP_PITCH) \
+  -offset $strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 

@@ -23,19 +23,19 @@ d0-partition-gds:
 d0-partition-views d0-partition-gds: MAKEOVERRIDES :=
 
 # Floorplan
-# The die and every signal pin are the routed C0 top's, and the row of wider
-# partitions takes its width from the channels.
-FROZEN_DEF = build/pme_top_c0/final.def
-$(FROZEN_DEF):
-	@echo "floorplan: FAIL, no $@: D0's top takes its die and pins from C0's (make c0-layout)"; exit 1
-1_floorplan_SCRIPT = pme_top.d0.floorplan
+# The die and every signal pin are the routed C0 top's, read from its
+# database, and the row of wider partitions takes its width from the channels.
+FROZEN_DB = build/pme_top_c0/final.odb
+FROZEN_PINS = $(BUILD)/frozen_top.tcl
+$(BUILD)/frozen_top.stamp: FORCE
+	@test -f $(FROZEN_DB) || { echo "floorplan: FAIL, no $(FROZEN_DB): D0's top takes its die and pins from C0's (make c0-layout)"; exit 1; }
+	$(call stamp,$(FROZEN_DB:.odb=.def) flow/frozen_top.tcl,)
+$(FROZEN_PINS): $(BUILD)/frozen_top.stamp
+	FROZEN_DB=$(FROZEN_DB) FROZEN_PINS=$@ $(pnr) flow/frozen_top.tcl 2>&1 | tee $(BUILD)/frozen_top.log
 MIN_CHANNEL = 6
 
 # Clock tree
-7_cts_SCRIPT = clock_tree.d0
-
-LEVEL_INPUTS = $(D0_VIEW_LEFS) $(D0_VIEW_LIBS) $(FROZEN_DEF) flow/pme_top.d0.mk flow/pme_top.d0.floorplan.tcl \
-  flow/clock_tree.d0.tcl
-LAYOUT_SETTINGS += FROZEN_DEF=$(FROZEN_DEF) MIN_CHANNEL=$(MIN_CHANNEL)
 CTS_MACRO_GATE_CELL = ICGx5_ASAP7_75t_R
-LAYOUT_SETTINGS += CTS_MACRO_GATE_CELL=$(CTS_MACRO_GATE_CELL)
+
+LEVEL_INPUTS = $(D0_VIEW_LEFS) $(D0_VIEW_LIBS) $(FROZEN_PINS) flow/pme_top.d0.mk
+LAYOUT_SETTINGS += FROZEN_PINS=$(FROZEN_PINS) MIN_CHANNEL=$(MIN_CHANNEL) CTS_MACRO_GATE_CELL=$(CTS_MACRO_GATE_CELL)
