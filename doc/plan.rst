@@ -722,6 +722,64 @@ The cell ceilings in the limits are twice the estimates, 2 × 28,000 = 56,000 fo
 They apply to the synthesized netlists, which stay well below them (see `Sizes`_).
 Note that the placed top exceeds 16,000 cells, because placement adds the port buffers and the bus repeaters.
 
+Spare cells
+-----------
+
+From revision D0 on, every level carries spare cells in its base layers, so that a later functional fix can be made in metal alone.
+The spares are placed and routed before any change is known, and their count and places follow each level's own logic.
+
+A spare group is made of the cells that a small state machine needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Connection in the base
+   * - Scan flip-flop of the design's own type
+     - 1
+     - Data input on the tie cell, clock pin a sink of its domain's tree, stitched into its domain's scan chain
+   * - NAND2, NOR2
+     - 2 each
+     - Every input on the tie cell, output open
+   * - AND2, OR2, AOI21, OAI21
+     - 1 each
+     - As above
+   * - AO22
+     - 1
+     - As above; it stands in for a 2:1 mux, which the library lacks
+   * - Inverter
+     - 2
+     - As above
+   * - Buffer of drive 4
+     - 1
+     - As above; it drives a long changed net
+   * - TIELO
+     - 1
+     - Holds every input of the group
+
+Each kind takes the master that the level's netlist uses most, among the cells that synthesis may use, so a group is 14 cells.
+The flip-flop holds a constant and feeds only its chain, so a netlist with spares stays equivalent to its RTL, and the chain order and scan shift already include it.
+
+The groups are added after global placement, when the logic has its places, and before the scan chains are stitched.
+A partition gets about 2% of its cells after global placement in groups, spread by the logic density of its standard-cell area.
+Every 28.3 um bin that holds logic gets one group, the rest of the share goes to the bins by their cell count, and a group goes on the cell nearest the centre of its share of the bin's cells, so that it lands in standard-cell area.
+Groups are then added at the farthest cell until every standard cell has a group within 20 um.
+The top's spares are sized by the same 20 um rule alone, over the logic that a fix can reach: ingress, the AXI4-Lite slave and bridge, the verdict path, and the clocking and reset logic.
+At least four groups lie within 20 um of the slave and the bridge, where C0's change fell.
+The pass-through stages in the 10 um side strips have nothing to change, so each strip gets a token share of two groups.
+The gates and tie cells are marked so that repair neither removes nor resizes them, while the flip-flops stay free for the clock tree builder.
+
+Spares are ordinary cells for everything else.
+They count in the cell counts, in hold and transition repair of the nets they sit on, in the scan shift and in utilization.
+The floorplan reserves the area of 2% of the synthesized cells in groups, so a bank still starts at 50% and the result partition at 54% of its own cell area with its spares.
+A partition keeps D0's height, because the die's height less the two 12 um strips allows at most 258.96 um and D0's bank is already 257.04 um tall, so a bank widens its logic column and the result partition its core.
+The top keeps C0's outline, ports, pins and pin order, and its channels, at most 12 um, give the row the extra width.
+
+A change uses the spares within reach of the logic it alters and moves each used input from its tie net to the new net.
+A net too long for its driver takes a spare buffer or a stronger spare gate, since no cell may be added.
+
 Verification
 ------------
 
