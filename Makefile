@@ -85,8 +85,8 @@ export SS_LIBS TT_LIBS FF_LIBS CELL_LEFS MACRO_LIBS MACRO_LEFS
 # Content stamps: a stage reruns when the hash of its inputs changes
 define stamp
 	@mkdir -p $(@D)
-	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { echo '$(strip $(2))'; sha256sum $(1); } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 .PHONY: FORCE
