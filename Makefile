@@ -121,11 +121,12 @@ $(BUILD)/synth.v: $(BUILD)/synth.stamp
 final_SCRIPT          ?= final
 stage_script = flow/$($(1)_SCRIPT).tcl
 
-1_floorplan_INPUTS    = $(BUILD)/synth.v $(call stage_script,1_floorplan) flow/$(LEVEL).floorplan.tcl
+1_floorplan_INPUTS    = $(BUILD)/synth.v $(call stage_script,1_floorplan) flow/$(LEVEL).floorplan.tcl flow/spare_group.tcl
 2_scan_swap_INPUTS    = $(BUILD)/1_floorplan.odb $(call stage_script,2_scan_swap)
 3_power_INPUTS        = $(BUILD)/2_scan_swap.odb $(call stage_script,3_power) flow/$(LEVEL).power.tcl
-4_global_place_INPUTS = $(BUILD)/3_power.odb $(call stage_script,4_global_place) $(wildcard flow/$(LEVEL).place.tcl)
-5_scan_stitch_INPUTS  = $(BUILD)/4_global_place.odb $(call stage_script,5_scan_stitch)
+4_global_place_INPUTS = $(BUILD)/3_power.odb $(call stage_script,4_global_place) $(wildcard flow/$(LEVEL).place.tcl) \
+  flow/spares.tcl flow/spare_group.tcl flow/trace.tcl
+5_scan_stitch_INPUTS  = $(BUILD)/4_global_place.odb $(call stage_script,5_scan_stitch) flow/trace.tcl
 6_detail_place_INPUTS = $(BUILD)/5_scan_stitch.odb $(call stage_script,6_detail_place)
 7_cts_INPUTS          = $(BUILD)/6_detail_place.odb $(call stage_script,7_cts) flow/boundary.tcl
 8_grt_INPUTS          = $(BUILD)/7_cts.odb $(call stage_script,8_grt) flow/boundary.tcl

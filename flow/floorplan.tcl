@@ -19,6 +19,16 @@ foreach inst [$block getInsts] {
 }
 puts "floorplan: [format %.1f $cell_area] um2 of standard cells with scan"
 
+# Count the spare groups that the level's share will add
+if {[info exists ::env(SPARE_REACH)]} {
+  source flow/spare_group.tcl
+  set share [expr {[info exists ::env(SPARE_SHARE)] ? $::env(SPARE_SHARE) : 0}]
+  set spare_groups [spare_share_groups $block $share]
+  set spare_area [expr {$spare_groups * [spare_group_area [spare_masters $block]]}]
+  set cell_area [expr {$cell_area + $spare_area}]
+  puts [format "floorplan: %d spare groups of %.1f um2 in all, %.1f um2 with them" $spare_groups $spare_area $cell_area]
+}
+
 # Snap sizes to the rows and to the tracks of the SRAM pins
 set site_width  0.054
 set row_height  0.270

@@ -38,6 +38,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# Add the spare groups where the logic now lies
+if {[info exists ::env(SPARE_REACH)]} {
+  source flow/spares.tcl
+}
+
 # Join the supplies of the cells that placement added
 global_connect
 

@@ -12,3 +12,12 @@ LEVEL_INPUTS += flow/pme_bank.d0.mk
 CTS_KEEP_GATED_MACROS = 1
 CTS_MACRO_GATE_CELL = ICGx5_ASAP7_75t_R
 LAYOUT_SETTINGS += CTS_KEEP_GATED_MACROS=$(CTS_KEEP_GATED_MACROS) CTS_MACRO_GATE_CELL=$(CTS_MACRO_GATE_CELL)
+
+# Spare cells
+# About 2% of the cells in groups spread by logic density, one within 20 um
+# of every cell. The bank keeps D0's 257.04 um die, since the next row step
+# would not fit the top's row, so its logic column widens for them.
+SPARE_REACH = 20
+SPARE_SHARE = 0.02
+CORE_HEIGHT = 252.72
+LAYOUT_SETTINGS += SPARE_REACH=$(SPARE_REACH) SPARE_SHARE=$(SPARE_SHARE) CORE_HEIGHT=$(CORE_HEIGHT)

@@ -6,10 +6,17 @@ set ram_width  [expr {[$ram_master getWidth] / double($dbu)}]
 set ram_height [expr {[$ram_master getHeight] / double($dbu)}]
 set halo   $::env(MACRO_HALO)
 set margin $macro_pitch
-set core_width [snap_up [expr {2 * $ram_width + $::env(LOGIC_COLUMN)}] [expr {4 * $site_width}]]
 set blocked [expr {2 * ($ram_width + $halo) * (2 * $ram_height + $macro_pitch + $halo)}]
 set free [expr {$cell_area * 100.0 / $::env(CORE_UTILIZATION)}]
-set core_height [snap_up [expr {($free + $blocked) / $core_width}] $macro_pitch]
+if {[info exists ::env(CORE_HEIGHT)]} {
+  # Keep the core's height and widen the logic column, since a taller bank no longer fits the top's row
+  set core_height $::env(CORE_HEIGHT)
+  set core_width [snap_up [expr {max(($free + $blocked) / $core_height, 2 * $ram_width + $::env(LOGIC_COLUMN))}] \
+    [expr {4 * $site_width}]]
+} else {
+  set core_width [snap_up [expr {2 * $ram_width + $::env(LOGIC_COLUMN)}] [expr {4 * $site_width}]]
+  set core_height [snap_up [expr {($free + $blocked) / $core_width}] $macro_pitch]
+}
 set die_width  [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \

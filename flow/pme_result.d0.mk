@@ -7,11 +7,6 @@ SDC_FUNC   = constraints/pme_result.d0.func.sdc
 SDC_SHIFT  = constraints/pme_result.d0.shift.sdc
 LEVEL_INPUTS += flow/pme_result.d0.mk
 
-# Clock tree
-# Register file clock pins behind their gates stay there.
-CTS_KEEP_GATED_MACROS = 1
-LAYOUT_SETTINGS += CTS_KEEP_GATED_MACROS=$(CTS_KEEP_GATED_MACROS)
-
 # Floorplan
 # The first D0 route overflowed by 1 track on M2 at (33.1, 69.5) um, in the
 # column 17 um below the upper rule tables, where the lower tables' read data
@@ -26,14 +21,22 @@ READ_BAND_BELOW = 20
 ROUTE_ADJUSTMENT = 0.08
 
 # Clock tree
-# A register file's clock pin behind its gate left an ICGx4 at 102 ps of slew
-# against 100, and the strongest gate crowded the column's neck beside the
-# register files, where the route after repair overflowed by a track.
+# Register file clock pins behind their gates stay there. Such a pin left an
+# ICGx4 at 102 ps of slew against 100, and the strongest gate crowded the
+# column's neck beside the register files, where the route after repair
+# overflowed by a track.
+CTS_KEEP_GATED_MACROS = 1
 CTS_MACRO_GATE_CELL = ICGx5_ASAP7_75t_R
-LAYOUT_SETTINGS += CTS_MACRO_GATE_CELL=$(CTS_MACRO_GATE_CELL)
+LAYOUT_SETTINGS += CTS_KEEP_GATED_MACROS=$(CTS_KEEP_GATED_MACROS) CTS_MACRO_GATE_CELL=$(CTS_MACRO_GATE_CELL)
 
 # Power grid
 # Every macro pin edge lies 0.5 um or more from a strap pair at this offset,
 # where A0's 1.0 um put one 72 nm from the east register files' pin edge.
 STRAP_OFFSET = 1.6
 LAYOUT_SETTINGS += STRAP_OFFSET=$(STRAP_OFFSET)
+
+# Spare cells
+# As in the bank; the macro stack already fixes the height, so the core widens.
+SPARE_REACH = 20
+SPARE_SHARE = 0.02
+LAYOUT_SETTINGS += SPARE_REACH=$(SPARE_REACH) SPARE_SHARE=$(SPARE_SHARE)
