@@ -8,17 +8,23 @@ SDC_SHIFT  = constraints/pme_result.d0.shift.sdc
 LEVEL_INPUTS += flow/pme_result.d0.mk
 
 # Floorplan
-# The first D0 route overflowed by 1 track on M2 at (33.1, 69.5) um, in the
-# column 17 um below the upper rule tables, where the lower tables' read data
-# turn north, so the capped band starts 20 um below that pair.
-READ_BAND_BELOW = 20
+# The lower tables' write data and address pins and the upper tables' read
+# data meet in the column between 48 and 125 um, where the first route with
+# spares overflowed, so the capped band starts 40 um below the upper pair.
+READ_BAND_BELOW = 40
+# Logic that serves both counter channels crosses the back-to-back middle pair
+# of register files through the gap between their rows, where the first route
+# at 15% overflowed most. Two macro pitches there, with the upper row under the
+# north edge, took the first route's overflow at 10% from 103 tracks to 5.
+COUNTER_ROW_GAP = 2
+LAYOUT_SETTINGS += COUNTER_ROW_GAP=$(COUNTER_ROW_GAP)
 
 # Routing
 # D0's repair to 120 ps of transition leaves 15% more cells than A0's in the
-# same column, and with 15% of the tracks kept back the first route overflowed
-# by 1 to 6 tracks at the column's necks beside the register files. With 8%
-# kept back it routes with no overflow, and detailed routing ends with no marker.
-ROUTE_ADJUSTMENT = 0.08
+# same column. With spares, the floorplan above and the 530 ps vd_ready budget,
+# 10% of the tracks kept back route with no overflow before and after repair,
+# where 12% overflowed after repair by 17 tracks in the west counter channel.
+ROUTE_ADJUSTMENT = 0.10
 
 # Clock tree
 # Register file clock pins behind their gates stay there. Such a pin left an

@@ -71,8 +71,14 @@ set row_x [list $margin [expr {$margin + $counter_width + $channel}] \
 set row_orientation {MY R0 MY R0}
 set junction_y [expr {$margin + 2 * $table_height + $macro_pitch}]
 set base_y [expr {$junction_y + $junction}]
+# COUNTER_ROW_GAP macro pitches part the two rows, one unless set. Logic
+# that serves both channels crosses the middle pair through that gap.
+set row_gap [expr {([info exists ::env(COUNTER_ROW_GAP)] ? $::env(COUNTER_ROW_GAP) : 1) * $macro_pitch}]
+if {$base_y + 2 * $counter_height + $row_gap > $margin + $core_height + 1e-6} {
+  error "floorplan: register file rows $row_gap um apart do not fit under the north edge"
+}
 foreach name $counters slot {0 1 4 5 2 3 6 7} {
-  set y [expr {$base_y + ($slot / 4) * ($counter_height + $macro_pitch)}]
+  set y [expr {$base_y + ($slot / 4) * ($counter_height + $row_gap)}]
   place_macro -macro_name $name -location [list [lindex $row_x [expr {$slot % 4}]] $y] \
     -orientation [lindex $row_orientation [expr {$slot % 4}]] -exact
   [$block findInst $name] setPlacementStatus FIRM
