@@ -33,7 +33,10 @@ set_output_delay {*}$outside -max 450 [get_ports {rb_rdata* rb_ack}]
 set_output_delay {*}$outside -min 0 [get_ports {rb_rdata* rb_ack}]
 set_output_delay {*}$outside -max 450 [get_ports {vd_valid vd_data* rs_hold}]
 set_output_delay {*}$outside -min 0 [get_ports {vd_valid vd_data* rs_hold}]
-set_input_delay {*}$outside -max 450 [get_ports vd_ready]
+# vd_ready reaches the slice 450 ps after the clock and then crosses the top's
+# port buffer and the verdict port's reset gate, which took 64.5 ps in run 21's
+# routed top, so the partition takes it 15.5 ps later than that, at 530.
+set_input_delay {*}$outside -max 530 [get_ports vd_ready]
 set_input_delay {*}$outside -min 0 [get_ports vd_ready]
 set_input_delay {*}$outside -max 360 [get_ports core_rst_n]
 set_input_delay {*}$outside -min 0 [get_ports core_rst_n]
