@@ -64,7 +64,7 @@ step clock-targets make REV=$rev clock-targets
 [ "$rev" = a0 ] && step clock-targets-selftest make clock-targets-selftest
 
 # The partitions' input budgets against the routed D0 top
-[ "$rev" = d0 ] && step partition-budgets make partition-budgets
+[ "$rev" = d0 ] && step partition-budgets make REV=$rev partition-budgets
 
 # Flat timing across the levels, and the check with the period halved
 step flat-timing make REV=$rev flat-timing

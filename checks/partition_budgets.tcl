@@ -24,7 +24,16 @@ proc budgets {sdc} {
 set failures 0
 foreach {level sdc} $::env(PARTITION_SDCS) {
   set groups [budgets $sdc]
-  foreach inst [get_cells -filter "ref_name == $level"] {
+  if {![dict size $groups]} {
+    puts "partition_budgets: FAIL, no input budget read from $sdc"
+    incr failures
+  }
+  set insts [get_cells -filter "ref_name == $level"]
+  if {![llength $insts]} {
+    puts "partition_budgets: FAIL, the top has no instance of $level"
+    incr failures
+  }
+  foreach inst $insts {
     set name [get_full_name $inst]
     dict for {ports budget} $groups {
       set pins {}

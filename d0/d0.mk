@@ -46,9 +46,19 @@ d0-signoff:
 	signoff run signoff/pme_top_d0.toml $(D0_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pme_top_d0 || status=1; \
 	exit $$status
 
-# The partitions' input budgets against the routed D0 top: the latest arrival at each group of
-# partition pins after the top's mean clock arrival, against the input delay of the partition's SDC
+# The partitions' input budgets against a routed top (REV=a0, b0, c0 or d0): the latest arrival at
+# each group of partition pins after the top's mean clock arrival, against the input delay of the
+# partition's SDC. C0's top keeps B0's partitions and constraints.
+budget_sdcs = pme_bank constraints/pme_bank$(1).func.sdc pme_result constraints/pme_result$(1).func.sdc
+# B0's constraints take A0's budgets, and its partitions' views are their own.
+budget_b0 = BUILD=build/$(1) SDC_FUNC=constraints/pme_top.b0.func.sdc \
+  VIEW_LEFS="$(foreach part,pme_bank pme_result,build/$(part)_b0/views/$(part).lef)" \
+  VIEW_LIBS="$(foreach part,pme_bank pme_result,build/$(part)_b0/views/$(part)_ss.lib)" PARTITION_SDCS="$(call budget_sdcs,)"
+budget_args_a0 = PARTITION_VIEWS=routed-views PARTITION_SDCS="$(call budget_sdcs,)"
+budget_args_b0 = $(call budget_b0,pme_top_b0)
+budget_args_c0 = $(call budget_b0,pme_top_c0)
+budget_args_d0 = REV=d0 PARTITION_SDCS="$(call budget_sdcs,.d0)"
+
 .PHONY: partition-budgets
 partition-budgets:
-	$(MAKE) LEVEL=pme_top REV=d0 FROM=final SCRIPT=checks/partition_budgets.tcl \
-	  PARTITION_SDCS="pme_bank constraints/pme_bank.d0.func.sdc pme_result constraints/pme_result.d0.func.sdc" script
+	$(MAKE) LEVEL=pme_top $(budget_args_$(REV)) FROM=final SCRIPT=checks/partition_budgets.tcl script

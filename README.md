@@ -93,7 +93,7 @@ Make `build/` a link to a folder of your own, since a build takes a few gigabyte
 | `make d0-sources` | D0's sources: C0's patched copy with `d0/*.patch`, into `build/d0/src/` |
 | `make b0-pme_bank` | The B0 ECO round on one routed A0 level, into `build/LEVEL_b0/` (also `b0-pme_result`, `b0-pme_top`, `b0-all`) |
 | `make layout-checks` | The project's own checks of the routed A0 levels, each also on a damaged input; `REV=b0`, `REV=c0` and `REV=d0` run them on the other revisions |
-| `make partition-budgets` | The D0 partitions' input budgets against the routed D0 top |
+| `make REV=d0 partition-budgets` | The partitions' input budgets against a routed top (REV=a0 to d0) |
 | `make REV=d0 LEVEL=pme_bank handoff-sdc` | Reads a D0 partition's hand-off SDC back and compares its setup slack with the sign-off's (`make handoff-sdc-selftest` shows it failing on A0's bank SDC) |
 | `make mutant-proofs` | Proves the mutants that the benches leave alive, and the bank window's unselected `tag_prefix` entry, equal to the original design at their level's outputs, each proof also seen to fail with its condition removed |
 | `make path-excerpts` | Writes `runs/signoff/paths.txt`, the worst setup and hold paths of every sign-off run with where they run on the floorplan |
