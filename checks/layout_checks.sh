@@ -63,6 +63,12 @@ fi
 step clock-targets make REV=$rev clock-targets
 [ "$rev" = a0 ] && step clock-targets-selftest make clock-targets-selftest
 
+# The spare groups of every level, and the check on a group short of a cell
+if [ "$rev" = d0 ]; then
+  step spare-inventory make REV=$rev spare-inventory
+  step spare-inventory-selftest make spare-inventory-selftest
+fi
+
 # The partitions' input budgets against the routed D0 top
 [ "$rev" = d0 ] && step partition-budgets make REV=$rev partition-budgets
 

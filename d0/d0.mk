@@ -62,3 +62,19 @@ budget_args_d0 = REV=d0 PARTITION_SDCS="$(call budget_sdcs,.d0)"
 .PHONY: partition-budgets
 partition-budgets:
 	$(MAKE) LEVEL=pme_top $(budget_args_$(REV)) FROM=final SCRIPT=checks/partition_budgets.tcl script
+
+# Spare cells of every level of a revision with spares (REV=d0): complete groups, the partitions'
+# share, one group within reach of every logic cell and four by the AXI4-Lite slave and bridge
+spare_args_pme_bank   = --share 1.5
+spare_args_pme_result = --share 1.5
+spare_args_pme_top    = --strip 10 --near u_axi.,u_bridge. --near-groups 4
+
+.PHONY: spare-inventory spare-inventory-selftest
+spare-inventory:
+	status=0; \
+	$(foreach level,$(LEVELS),python3 checks/spare_inventory.py $(level) $(call rev_build,$(level),$(REV))/final.def \
+	  $(spare_args_$(level)) || status=1;) \
+	exit $$status
+
+spare-inventory-selftest:
+	checks/spare_selftest.sh build/pme_bank_d0/final.def
