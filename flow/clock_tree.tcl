@@ -140,19 +140,27 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set mean [mean_clock_arrival core_clk [lindex $::env(CORNERS) 0]]
+# With CTS_MACRO_LEAVES_ONLY set, a net that also drives tree buffers is no
+# leaf: a D0 bank's SRAM hung on a net that fed 11 leaf buffers and 3 clock
+# gates, and the gates' clock pins reached 133 ps of slew.
+set leaves_only [expr {[info exists ::env(CTS_MACRO_LEAVES_ONLY)] && $::env(CTS_MACRO_LEAVES_ONLY)}]
 set leaves {}
 foreach net [$block getNets] {
   if {![string match clknet* [$net getName]]} continue
   set driver ""
   set register ""
+  set feeds_tree 0
   foreach term [$net getITerms] {
     if {[$term isOutputSignal]} {
       set driver $term
     } elseif {[[$term getMTerm] getName] eq "CLK" && [[[$term getInst] getMaster] isSequential]} {
       set register $term
+    } elseif {[regexp {^(BUF|INV|CKINV)} [[[$term getInst] getMaster] getName]]} {
+      set feeds_tree 1
     }
   }
   if {$driver eq "" || $register eq ""} continue
+  if {$leaves_only && $feeds_tree} continue
   if {![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} continue
   set arrival [late_arrival "[[$register getInst] getName]/[[$register getMTerm] getName]"]
   lappend leaves [list $net {*}[[$driver getInst] getLocation] $arrival]

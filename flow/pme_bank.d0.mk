@@ -10,8 +10,11 @@ LEVEL_INPUTS += flow/pme_bank.d0.mk
 # Clock tree
 # Register file clock pins behind their gates stay there.
 CTS_KEEP_GATED_MACROS = 1
+# An SRAM's clock pin hangs on a net of registers and gates alone.
+CTS_MACRO_LEAVES_ONLY = 1
 CTS_MACRO_GATE_CELL = ICGx5_ASAP7_75t_R
-LAYOUT_SETTINGS += CTS_KEEP_GATED_MACROS=$(CTS_KEEP_GATED_MACROS) CTS_MACRO_GATE_CELL=$(CTS_MACRO_GATE_CELL)
+LAYOUT_SETTINGS += CTS_KEEP_GATED_MACROS=$(CTS_KEEP_GATED_MACROS) CTS_MACRO_LEAVES_ONLY=$(CTS_MACRO_LEAVES_ONLY) \
+  CTS_MACRO_GATE_CELL=$(CTS_MACRO_GATE_CELL)
 
 # Spare cells
 # About 2% of the cells in groups spread by logic density, one within 20 um
