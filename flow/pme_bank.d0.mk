@@ -16,6 +16,12 @@ CTS_MACRO_GATE_CELL = ICGx5_ASAP7_75t_R
 LAYOUT_SETTINGS += CTS_KEEP_GATED_MACROS=$(CTS_KEEP_GATED_MACROS) CTS_MACRO_LEAVES_ONLY=$(CTS_MACRO_LEAVES_ONLY) \
   CTS_MACRO_GATE_CELL=$(CTS_MACRO_GATE_CELL)
 
+# Routing
+# With its SRAM clock pins on true leaves, the bank's first route at 15% left
+# one track over at the upper east SRAM's clock pin corner, so 14% of the
+# tracks are kept back, where 14% and 13% both routed with no overflow.
+ROUTE_ADJUSTMENT = 0.14
+
 # Spare cells
 # About 2% of the cells in groups spread by logic density, one within 20 um
 # of every cell. The bank keeps D0's 257.04 um die, since the next row step
