@@ -13,6 +13,9 @@ CTS_KEEP_GATED_MACROS = 1
 # An SRAM's clock pin hangs on a net of registers and gates alone.
 CTS_MACRO_LEAVES_ONLY = 1
 CTS_MACRO_GATE_CELL = ICGx5_ASAP7_75t_R
+# The spare flops join the leaves in clusters, and at A0's aim of 50 ps one
+# prefix array register's clock pin reached 60.6 ps at TT against 60.
+CTS_SINK_SLEW = 45
 LAYOUT_SETTINGS += CTS_KEEP_GATED_MACROS=$(CTS_KEEP_GATED_MACROS) CTS_MACRO_LEAVES_ONLY=$(CTS_MACRO_LEAVES_ONLY) \
   CTS_MACRO_GATE_CELL=$(CTS_MACRO_GATE_CELL)
 
