@@ -725,3 +725,4 @@ $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
 include eco/eco.mk
 include eco/c0.mk
 include d0/d0.mk
+include e0/e0.mk
