@@ -18,6 +18,10 @@ step c0-function signoff run signoff/pme_top_c0.toml --only lock,design,bench --
 step d0-sources make d0-sources
 step d0-function signoff run signoff/pme_top_d0.toml --only lock,design,bench --out "$logs/signoff-d0-function"
 
+# Revision E0's design description and testbench on its sources, with the table write lock
+step e0-sources make e0-sources
+step e0-function signoff run signoff/pme_top_e0.toml --only lock,design,bench --out "$logs/signoff-e0-function"
+
 # The three mutants that the benches leave, proved to change no output
 step mutant-proofs make mutant-proofs
 
