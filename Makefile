@@ -15,25 +15,31 @@ THREADS = 8
 LEVELS = pme_bank pme_result pme_top
 LEVEL ?= pme_bank
 REV = a0
-# D0 is built anew at every level, in build/LEVEL_d0 with the settings of flow/LEVEL.d0.mk
-D0_LEVEL = $(filter d0,$(REV))
+# D0 is built anew at every level, in build/LEVEL_d0 with the settings of flow/LEVEL.d0.mk, which
+# E0's change on the D0 top keeps
+D0_LEVEL = $(filter d0 e0,$(REV))
 BUILD ?= build/$(LEVEL)$(if $(D0_LEVEL),_d0)
 
 # Revisions: A0 from the flow in build/LEVEL, B0 from the ECO round on each
 # routed A0 level in build/LEVEL_b0, C0 from a functional ECO on the routed
 # B0 top in build/pme_top_c0, which keeps B0's partitions and constraints, and
-# D0, the 1.1 GHz grade, from the flow again in build/LEVEL_d0
-REVISIONS = a0 b0 c0 d0
+# D0, the 1.1 GHz grade, from the flow again in build/LEVEL_d0, and E0 from a metal-only change on
+# the routed D0 top in build/pme_top_e0, which keeps D0's partitions and constraints
+REVISIONS = a0 b0 c0 d0 e0
 rev_suffix = $(if $(filter-out a0,$(1)),_$(1))
-level_folder = $(1)$(call rev_suffix,$(if $(filter c0,$(2)),$(if $(filter pme_top,$(1)),c0,b0),$(2)))
+top_only = $(if $(filter c0,$(1)),b0,$(if $(filter e0,$(1)),d0))
+level_folder = $(1)$(call rev_suffix,$(if $(call top_only,$(2)),$(if $(filter pme_top,$(1)),$(2),$(call top_only,$(2))),$(2)))
 rev_build = build/$(call level_folder,$(1),$(2))
 REV_SUFFIX = $(call rev_suffix,$(REV))
-REV_SDC = $(subst _,.,$(call rev_suffix,$(if $(filter c0,$(REV)),b0,$(REV))))
+REV_SDC = $(subst _,.,$(call rev_suffix,$(or $(call top_only,$(REV)),$(REV))))
 # Each level and its folder in the revision, as pairs for the check scripts
 REV_FOLDERS = $(foreach level,$(LEVELS),$(level) $(call level_folder,$(level),$(REV)))
-# The levels that a revision builds itself; C0 takes B0's partitions as they are
-rev_levels = $(if $(filter c0,$(1)),pme_top,$(LEVELS))
-part_rev = $(if $(filter c0,$(1)),b0,$(1))
+# The levels that a revision builds itself; C0 takes B0's partitions as they are, and E0 D0's
+rev_levels = $(if $(call top_only,$(1)),pme_top,$(LEVELS))
+part_rev = $(or $(call top_only,$(1)),$(1))
+
+# A comma for make's functions
+, := ,
 
 # Kit
 FLOW_HOME    ?= /opt/orfs/flow
@@ -372,10 +378,10 @@ readme-picture:
 picture-script:
 	openroad -no_init -no_splash -exit flow/picture.tcl
 
-# Four-state simulation: no control output unknown after reset, for C0 and D0 on their patched copies
-FOUR_STATE_PATCHED = $(filter c0 d0,$(REV))
-FOUR_STATE_SRC = $(if $(filter d0,$(REV)),$(D0_SRC),$(C0_SRC))
-FOUR_STATE_PATCHES = $(if $(filter d0,$(REV)),C0's and D0's,C0's)
+# Four-state simulation: no control output unknown after reset, for C0, D0 and E0 on their patched copies
+FOUR_STATE_PATCHED = $(filter c0 d0 e0,$(REV))
+FOUR_STATE_SRC = $(if $(filter e0,$(REV)),$(E0_SRC),$(if $(filter d0,$(REV)),$(D0_SRC),$(C0_SRC)))
+FOUR_STATE_PATCHES = $(if $(filter e0,$(REV)),C0's$(,) D0's and E0's,$(if $(filter d0,$(REV)),C0's and D0's,C0's))
 FOUR_STATE_RTL = $(if $(FOUR_STATE_PATCHED),$(FOUR_STATE_SRC)/rtl/*.v,$(sort $(wildcard rtl/*.v)))
 FOUR_STATE_FILES = $(FOUR_STATE_RTL) $(wildcard macros/*.v) checks/four_state_tb.sv
 
@@ -443,7 +449,7 @@ scan-shift-selftest: $(SCAN_DIR)/cells.v
 	fi
 
 # Order of every chain of the routed top against B0's, whose scan order was frozen from A0
-SCAN_ORDER_REFERENCE = $(call rev_build,pme_top,b0)/final.def
+SCAN_ORDER_REFERENCE = $(call rev_build,pme_top,$(or $(call top_only,$(REV)),b0))/final.def
 SCAN_ORDER_LAYOUT = $(call rev_build,pme_top,$(REV))/final.def
 # Flops that the revision stitches at the end of a chain, as --added 'NAME=REASON'
 SCAN_ORDER_ADDED =

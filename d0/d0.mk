@@ -46,7 +46,7 @@ d0-signoff:
 	signoff run signoff/pme_top_d0.toml $(D0_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pme_top_d0 || status=1; \
 	exit $$status
 
-# The partitions' input budgets against a routed top (REV=a0, b0, c0 or d0): the latest arrival at
+# The partitions' input budgets against a routed top (REV=a0 to e0): the latest arrival at
 # each group of partition pins after the top's mean clock arrival, against the input delay of the
 # partition's SDC. C0's top keeps B0's partitions and constraints.
 budget_sdcs = pme_bank constraints/pme_bank$(1).func.sdc pme_result constraints/pme_result$(1).func.sdc
@@ -58,16 +58,18 @@ budget_args_a0 = PARTITION_VIEWS=routed-views PARTITION_SDCS="$(call budget_sdcs
 budget_args_b0 = $(call budget_b0,pme_top_b0)
 budget_args_c0 = $(call budget_b0,pme_top_c0)
 budget_args_d0 = REV=d0 PARTITION_SDCS="$(call budget_sdcs,.d0)"
+budget_args_e0 = REV=d0 BUILD=build/pme_top_e0 PARTITION_SDCS="$(call budget_sdcs,.d0)"
 
 .PHONY: partition-budgets
 partition-budgets:
 	$(MAKE) LEVEL=pme_top $(budget_args_$(REV)) FROM=final SCRIPT=checks/partition_budgets.tcl script
 
-# Spare cells of every level of a revision with spares (REV=d0): complete groups, the partitions'
-# share, one group within reach of every logic cell and four by the AXI4-Lite slave and bridge
+# Spare cells of every level of a revision with spares (REV=d0 or e0): complete groups, the
+# partitions' share, one group within reach of every logic cell and four by the AXI4-Lite slave
+# and bridge. On E0 the check also lists the spares that the change took.
 spare_args_pme_bank   = --share 1.5
 spare_args_pme_result = --share 1.5
-spare_args_pme_top    = --strip 10 --near u_axi.,u_bridge. --near-groups 4
+spare_args_pme_top    = --strip 10 --near u_axi.,u_bridge. --near-groups 4$(if $(filter e0,$(REV)), --used)
 
 .PHONY: spare-inventory spare-inventory-selftest
 spare-inventory:
