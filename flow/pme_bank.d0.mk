@@ -20,10 +20,11 @@ LAYOUT_SETTINGS += CTS_KEEP_GATED_MACROS=$(CTS_KEEP_GATED_MACROS) CTS_MACRO_LEAV
   CTS_MACRO_GATE_CELL=$(CTS_MACRO_GATE_CELL)
 
 # Routing
-# With its SRAM clock pins on true leaves, the bank's first route at 15% left
-# one track over at the upper east SRAM's clock pin corner, so 14% of the
-# tracks are kept back, where 14% and 13% both routed with no overflow.
-ROUTE_ADJUSTMENT = 0.14
+# With its SRAM clock pins on true leaves, the bank's first route left one
+# track over at the upper east SRAM's control pin corner, where its clock pin
+# is the topmost, at 15% of the tracks kept back and again at 14% with 45 ps
+# leaves, so 13% are kept back, which routed with no overflow.
+ROUTE_ADJUSTMENT = 0.13
 
 # Spare cells
 # About 2% of the cells in groups spread by logic density, one within 20 um
