@@ -24,6 +24,39 @@ if {$::env(ROUTED_REPAIR_ROUNDS) > 0} {
   set markers [finish_route]
   puts "detail route: $markers markers left after repair"
 }
+# Reroute the nets of any marker left, from fresh global routes
+# A V6 cut spacing marker on one net of the D0 top with spares stood through
+# every round of finish_route.
+proc marked_nets {report} {
+  set nets {}
+  set in [open $report]
+  while {[gets $in line] >= 0} {
+    if {[regexp {srcs:.*} $line found]} {
+      foreach {-> name} [regexp -all -inline {net:(\S+)} $found] {
+        lappend nets $name
+      }
+    }
+  }
+  close $in
+  lsort -unique $nets
+}
+for {set round 1} {$markers > 0 && $round <= 2} {incr round} {
+  drt::check_drc -output_file $reports/drc_left.rpt
+  set names [marked_nets $reports/drc_left.rpt]
+  puts "detail route: round $round reroutes [llength $names] nets of markers: [join $names { }]"
+  global_route -start_incremental
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
+  set markers [finish_route]
+  puts "detail route: $markers markers left after rerouting"
+}
+
 set out [open $reports/markers.txt w]
 puts $out $markers
 close $out
