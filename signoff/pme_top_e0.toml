@@ -59,3 +59,9 @@ input_ns = [0.0, 0.200]
 output_ns = [0.0, 0.200]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# E0 is a change in metal alone on the routed D0 top with its spare cells.
+[frozen]
+start = "build/pme_top_d0/final.def"
+keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+reason = "the table write lock is wired from spare cells, so every cell, its master and its place, fill included, stay as in D0"
