@@ -8,23 +8,18 @@ SDC_SHIFT  = constraints/pme_bank.d0.shift.sdc
 LEVEL_INPUTS += flow/pme_bank.d0.mk
 
 # Clock tree
-# Register file clock pins behind their gates stay there.
+# Register file clock pins behind their gates stay there. Each SRAM clock pin
+# takes a buffer of its own two levels above a true leaf of the register tree,
+# as in the result partition: hung on a net of the tree, the SRAMs took a net
+# that also fed 11 leaf buffers and 3 clock gates, whose clock pins reached
+# 133 ps of slew against 120, and hung on leaves, two SRAMs shared one leaf,
+# whose registers' clock pins reached 74.9 ps at TT against 60.
 CTS_KEEP_GATED_MACROS = 1
-# An SRAM's clock pin hangs on a net of registers and gates alone.
 CTS_MACRO_LEAVES_ONLY = 1
+CTS_MACRO_LEVELS = 2
 CTS_MACRO_GATE_CELL = ICGx5_ASAP7_75t_R
-# The spare flops join the leaves in clusters, and at A0's aim of 50 ps one
-# prefix array register's clock pin reached 60.6 ps at TT against 60.
-CTS_SINK_SLEW = 45
 LAYOUT_SETTINGS += CTS_KEEP_GATED_MACROS=$(CTS_KEEP_GATED_MACROS) CTS_MACRO_LEAVES_ONLY=$(CTS_MACRO_LEAVES_ONLY) \
   CTS_MACRO_GATE_CELL=$(CTS_MACRO_GATE_CELL)
-
-# Routing
-# With its SRAM clock pins on true leaves, the bank's first route left one
-# track over at the upper east SRAM's control pin corner, where its clock pin
-# is the topmost, at 15% of the tracks kept back and again at 14% with 45 ps
-# leaves, so 13% are kept back, which routed with no overflow.
-ROUTE_ADJUSTMENT = 0.13
 
 # Spare cells
 # About 2% of the cells in groups spread by logic density, one within 20 um
