@@ -565,7 +565,7 @@ FLAT_IR_LIMITS = signoff/%$(if $(D0_LEVEL),_d0).limits.toml
 flat_ir_prepare = python3 checks/flat_ir.py --top $(call signoff_run,pme_top)/layout/final.def \
   $(foreach part,pme_bank pme_result,--partition $(part)=$(call signoff_run,$(part))/layout/final.def) \
   $(foreach level,$(FLAT_IR_LEVELS),--power $(level)=$(call signoff_run,$(level))/power/instances.tsv) \
-  --lefs "$(CELL_LEFS) $(SLICE_MACRO_LEFS)" --feed signoff/pme_top.feed.toml --volts $(FLAT_IR_VOLTS) \
+  --lefs "$(CELL_LEFS) $(SLICE_MACRO_LEFS)" --tech-lef $(TECH_LEF) --feed signoff/pme_top.feed.toml --volts $(FLAT_IR_VOLTS) \
   $(addprefix --macro-power ,$(FLAT_IR_MACRO_POWER))$(if $(FLAT_IR_MACRO_FLOOR), $(addprefix --macro-floor ,$(FLAT_IR_MACRO_FLOOR))) --out $(1) $(2)
 flat_ir_solve = FLAT_IR_DIR=$(1) FLAT_IR_VOLTS=$(FLAT_IR_VOLTS) FLAT_IR_LEFS="$(SLICE_MACRO_LEFS)" \
   FLAT_IR_PIN_LAYER=$(FLAT_IR_PIN_LAYER) \

@@ -136,6 +136,27 @@ def partition_vias(body, master, path):
     return renamed, lines
 
 
+# Vias of the technology LEF that a mirrored partition may keep: those centred on their origin
+def read_tech_vias(path):
+    centred = set()
+    name = None
+    rects = set()
+    for line in open(path):
+        words = line.split()
+        if words[:1] == ["VIA"] and len(words) >= 2:
+            name = words[1]
+            rects = set()
+        elif name and words[:1] == ["RECT"]:
+            rects.add(tuple(round(float(value) * 1000) for value in words[1:5]))
+        elif name and words[:2] == ["END", name]:
+            if rects and rects == {(-x1, -y1, -x0, -y0) for x0, y0, x1, y1 in rects}:
+                centred.add(name)
+            name = None
+    if not centred:
+        fail(f"no centred via read from {path}")
+    return centred
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True, help="routed DEF of the top")
@@ -144,6 +165,7 @@ def main():
     parser.add_argument("--power", action="append", required=True, metavar="LEVEL=TSV",
                         help="instance powers of a level")
     parser.add_argument("--lefs", required=True, help="cell and macro LEFs, space separated")
+    parser.add_argument("--tech-lef", required=True, help="technology LEF, whose vias a DEF may use undeclared")
     parser.add_argument("--feed", required=True, help="feed points of the top")
     parser.add_argument("--volts", type=float, required=True, help="supply of the powers' corner")
     parser.add_argument("--partition-scale", type=float, default=1.0,
@@ -158,6 +180,7 @@ def main():
 
     os.makedirs(args.out, exist_ok=True)
     sizes = read_sizes(args.lefs.split())
+    tech_vias = read_tech_vias(args.tech_lef)
     macro_powers = {master: float(watts) for master, watts in (item.split("=") for item in args.macro_power)}
     level_powers = dict(item.split("=") for item in args.power)
     partition_defs = dict(item.split("=") for item in args.partition)
@@ -258,9 +281,12 @@ def main():
                     end = placement.point(x1, y1)
                     line += f" ( {end[0]} {end[1]} )"
                 if via is not None:
-                    if via not in part["vias"]:
+                    if via in part["vias"]:
+                        line += f" {part['vias'][via]}"
+                    elif via in tech_vias:
+                        line += f" {via}"
+                    else:
                         fail(f"unknown via {via} in {path}")
-                    line += f" {part['vias'][via]}"
                 wires[net].append(line)
 
             # Every M5 to M6 via of the top over the partition must land on one of its straps
