@@ -25,3 +25,103 @@ E0_SOURCES = $(call design_files,designs/pme_top_e0.json)
 .PHONY: e0-synth
 e0-synth: $(E0_SRC)/patched
 	$(MAKE) MAKEOVERRIDES= THREADS=$(THREADS) LEVEL=pme_top REV=d0 BUILD=$(E0_BUILD) SOURCES="$(E0_SOURCES)" $(E0_BUILD)/synth.v
+
+# The change on the routed D0 top, with D0's constraints and partitions
+E0_FROM     = build/pme_top_d0
+E0_SDC_FUNC = constraints/pme_top.d0.func.sdc
+d0_spef = $(call top_spef,pme_top_d0,$(1))
+E0_SPEF = ECO_SPEF_SS=$(call d0_spef,SS) ECO_SPEF_FF=$(call d0_spef,FF)
+E0_MAPPER = eco/e0_map.py eco/e0_logic.py
+E0_PARTITION_LIBS = $(foreach part,pme_bank pme_result,build/$(part)_d0/views/$(part)_ss.lib)
+E0_PARTITION_LEFS = $(foreach part,pme_bank pme_result,build/$(part)_d0/views/$(part).lef)
+E0_PARTITION_GDS = $(foreach part,pme_bank pme_result,build/$(part)_d0/final.gds)
+# A gate may take a spare within this many um of the registers that the change
+# drives, and must lie within it of the middle of the pins it joins. E0's 48
+# gates fill six spare groups, and the sixth nearest lies 55 um from u_axi's registers.
+E0_REACH = 60
+# A changed net whose transition at SS passes the 120 ps limit on the flow's
+# extracted wires is named to the mapper of the next pass.
+E0_SLEW = 120
+# The mapper places the gates so that each driver carries no more than the load
+# at which its SS Liberty table reaches this transition for a 40 ps input, with
+# the wire lumped. The table read so overstates the routed transition by about a
+# tenth (a NAND2x1 on 38 um of wire read 103 ps routed and 115 ps in the table).
+E0_TABLE_SLEW = 128
+# A D0 net with less setup slack than this at SS is read through a spare buffer.
+E0_TAP_SLACK = 60
+E0_SETTINGS = $(LAYOUT_SETTINGS) $(ROUTE_SETTINGS) E0_NETLIST=$(E0_BUILD)/synth.v E0_BLOCK_LIBS="$(E0_PARTITION_LIBS)" \
+  E0_REACH=$(E0_REACH) E0_SLEW=$(E0_SLEW) E0_TABLE_SLEW=$(E0_TABLE_SLEW) E0_TAP_SLACK=$(E0_TAP_SLACK)
+
+$(E0_BUILD)/eco.stamp: FORCE
+	@test -f $(E0_FROM)/final.odb || { echo "e0: FAIL, no $(E0_FROM)/final.odb: route D0's top with its spares first"; exit 1; }
+	$(call stamp,$(E0_FROM)/final.odb $(call d0_spef,SS) $(call d0_spef,FF) $(E0_BUILD)/synth.v eco/e0.tcl $(E0_MAPPER) \
+	  flow/open.tcl $(E0_SDC_FUNC) $(E0_PARTITION_LEFS) $(E0_PARTITION_LIBS),$(E0_SETTINGS))
+
+# Each pass starts from the routed D0 top; a pass that finds changed nets too
+# slow names them and ends with status 3, and the next pass maps and places again.
+E0_PASSES = 6
+
+$(E0_BUILD)/9_drt.odb: $(E0_BUILD)/eco.stamp
+	@echo "e0: change on the D0 top"
+	rm -f $(E0_BUILD)/slow_nets.txt $(E0_BUILD)/map/slow_keys.txt $(E0_BUILD)/map/functions.tsv
+	for pass in $$(seq $(E0_PASSES)); do \
+	  echo "e0: pass $$pass"; status=0; \
+	  FROM=final BUILD_DIR=$(E0_FROM) ECO_DIR=$(E0_BUILD) SDC_FUNC=$(E0_SDC_FUNC) CORNERS="SS FF" $(E0_SPEF) \
+	  $(E0_SETTINGS) $(pnr) eco/e0.tcl > $(E0_BUILD)/eco_$$pass.log 2>&1 || status=$$?; \
+	  grep "^e0: " $(E0_BUILD)/eco_$$pass.log || true; \
+	  if [ $$status = 0 ]; then cp $(E0_BUILD)/eco_$$pass.log $(E0_BUILD)/eco.log; exit 0; fi; \
+	  if [ $$status != 3 ]; then tail -3 $(E0_BUILD)/eco_$$pass.log; exit 1; fi; \
+	done; \
+	echo "e0: FAIL, changed nets stay too slow after $(E0_PASSES) passes"; exit 1
+
+# Fill, final views and reports, as D0 writes them; the rows are full, so no fill moves
+$(E0_BUILD)/final.odb: $(E0_BUILD)/9_drt.odb flow/final.tcl
+	@echo "e0: final"
+	STAGE=final BUILD_DIR=$(E0_BUILD) SDC_FUNC=$(E0_SDC_FUNC) CORNERS="SS FF" \
+	$(E0_SETTINGS) $(pnr) flow/final.tcl 2>&1 | tee $(E0_BUILD)/final.log
+
+# Spares, wires and timing of the change against the D0 top
+$(E0_BUILD)/reports/eco/e0.rpt: $(E0_BUILD)/final.odb eco/e0_timing.tcl eco/e0_report.py
+	@echo "e0: report"
+	FROM=final BUILD_DIR=$(E0_BUILD) SDC_FUNC=$(E0_SDC_FUNC) CORNERS="SS FF" TIMING_OUT=$(E0_BUILD)/reports/eco/timing.rpt \
+	$(E0_SETTINGS) $(pnr) eco/e0_timing.tcl > $(E0_BUILD)/timing.log 2>&1 || { tail -5 $(E0_BUILD)/timing.log; exit 1; }
+	python3 eco/e0_report.py --before $(E0_FROM)/final.def --after $(E0_BUILD)/final.def --plan $(E0_BUILD)/plan.tsv \
+	  --nets $(E0_BUILD)/reports/eco/nets.txt --timing $(E0_BUILD)/reports/eco/timing.rpt --out $@
+
+$(E0_BUILD)/blocks.stamp: FORCE
+	$(call stamp,$(E0_PARTITION_GDS),)
+
+$(E0_BUILD)/final.gds: $(E0_BUILD)/final.odb flow/gds.py $(E0_BUILD)/blocks.stamp
+	@echo "e0: GDS"
+	KLAYOUT_TECH=$(KLAYOUT_TECH) DEF_FILE=$(E0_BUILD)/final.def GDS_FILE=$@ GDS_FILES="$(CELL_GDS) $(E0_PARTITION_GDS)" \
+	  klayout -zz -r flow/gds.py 2>&1 | tee $(E0_BUILD)/gds.log
+
+# The top of E0, from the routed D0 top to its GDS and report
+# The inner targets run with D0's top settings (LEVEL=pme_top REV=d0).
+.PHONY: e0 e0-layout e0-final
+e0 e0-layout: e0-synth
+	$(MAKE) MAKEOVERRIDES= THREADS=$(THREADS) LEVEL=pme_top REV=d0 e0-final
+
+e0-final: $(E0_BUILD)/final.gds $(E0_BUILD)/reports/eco/e0.rpt
+	@cat $(E0_BUILD)/reports/eco/e0.rpt
+
+# The change with a reach that takes in three spare groups, which must stop once with the reason
+E0_SELFTEST = build/e0_selftest
+E0_SELFTEST_REACH = 20
+
+.PHONY: e0-fit-selftest e0-fit-short
+e0-fit-selftest: e0-synth
+	$(MAKE) MAKEOVERRIDES= THREADS=$(THREADS) LEVEL=pme_top REV=d0 e0-fit-short
+
+e0-fit-short:
+	@test -f $(E0_FROM)/final.odb || { echo "e0: FAIL, no $(E0_FROM)/final.odb: route D0's top with its spares first"; exit 1; }
+	rm -rf $(E0_SELFTEST) && mkdir -p $(E0_SELFTEST)
+	@echo "e0: change with a reach of $(E0_SELFTEST_REACH) um"
+	if FROM=final BUILD_DIR=$(E0_FROM) ECO_DIR=$(E0_SELFTEST) SDC_FUNC=$(E0_SDC_FUNC) CORNERS="SS FF" $(E0_SPEF) \
+	  $(E0_SETTINGS) E0_REACH=$(E0_SELFTEST_REACH) $(pnr) eco/e0.tcl > $(E0_SELFTEST)/eco.log 2>&1; then \
+	  echo "e0: the short reach passed"; exit 1; \
+	elif test "$$(grep -c 'the logic does not fit the spares within reach' $(E0_SELFTEST)/eco.log)" = 1; then \
+	  echo "e0: the short reach stopped: $$(grep -m1 'does not fit' $(E0_SELFTEST)/eco.log)"; \
+	else \
+	  echo "e0: the short reach did not stop with the reason, once"; tail -3 $(E0_SELFTEST)/eco.log; exit 1; \
+	fi
