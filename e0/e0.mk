@@ -36,8 +36,8 @@ E0_PARTITION_LIBS = $(foreach part,pme_bank pme_result,build/$(part)_d0/views/$(
 E0_PARTITION_LEFS = $(foreach part,pme_bank pme_result,build/$(part)_d0/views/$(part).lef)
 E0_PARTITION_GDS = $(foreach part,pme_bank pme_result,build/$(part)_d0/final.gds)
 # A gate may take a spare within this many um of the registers that the change
-# drives, and must lie within it of the middle of the pins it joins. E0's 48
-# gates fill six spare groups, and the sixth nearest lies 55 um from u_axi's registers.
+# drives. E0's 48 gates fill six spare groups, and the sixth nearest lies 55 um
+# from the changed registers.
 E0_REACH = 60
 # A changed net whose transition at SS passes the 120 ps limit on the flow's
 # extracted wires is named to the mapper of the next pass.
@@ -49,8 +49,11 @@ E0_SLEW = 120
 E0_TABLE_SLEW = 128
 # A D0 net with less setup slack than this at SS is read through a spare buffer.
 E0_TAP_SLACK = 60
+# Highest layer of the changed nets. Held to M5, which would save two metal and
+# two via masks, they left nets up to 167 ps after six passes, so they use M7.
+E0_MAX_LAYER = M7
 E0_SETTINGS = $(LAYOUT_SETTINGS) $(ROUTE_SETTINGS) E0_NETLIST=$(E0_BUILD)/synth.v E0_BLOCK_LIBS="$(E0_PARTITION_LIBS)" \
-  E0_REACH=$(E0_REACH) E0_SLEW=$(E0_SLEW) E0_TABLE_SLEW=$(E0_TABLE_SLEW) E0_TAP_SLACK=$(E0_TAP_SLACK)
+  E0_REACH=$(E0_REACH) E0_SLEW=$(E0_SLEW) E0_TABLE_SLEW=$(E0_TABLE_SLEW) E0_TAP_SLACK=$(E0_TAP_SLACK) E0_MAX_LAYER=$(E0_MAX_LAYER)
 
 $(E0_BUILD)/eco.stamp: FORCE
 	@test -f $(E0_FROM)/final.odb || { echo "e0: FAIL, no $(E0_FROM)/final.odb: route D0's top with its spares first"; exit 1; }
