@@ -5,6 +5,9 @@ SYNTH_TOOL   = gatesyn
 SYNTH_SCRIPT = tools/synth.tcl
 synthesize   = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 
+# Remap of a small netlist onto named cells alone, for a change on spare cells
+remap = tools/remap.sh
+
 # Place and route
 PNR_TOOL  = laypnr
 PNR_FLAGS = -exit -no_init -no_splash -threads $(THREADS)
