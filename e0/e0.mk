@@ -31,7 +31,7 @@ E0_FROM     = build/pme_top_d0
 E0_SDC_FUNC = constraints/pme_top.d0.func.sdc
 d0_spef = $(call top_spef,pme_top_d0,$(1))
 E0_SPEF = ECO_SPEF_SS=$(call d0_spef,SS) ECO_SPEF_FF=$(call d0_spef,FF)
-E0_MAPPER = eco/e0_map.py eco/e0_logic.py
+E0_MAPPER = eco/e0_map.py eco/e0_logic.py eco/e0_prove.py $(remap)
 E0_PARTITION_LIBS = $(foreach part,pme_bank pme_result,build/$(part)_d0/views/$(part)_ss.lib)
 E0_PARTITION_LEFS = $(foreach part,pme_bank pme_result,build/$(part)_d0/views/$(part).lef)
 E0_PARTITION_GDS = $(foreach part,pme_bank pme_result,build/$(part)_d0/final.gds)
@@ -53,7 +53,7 @@ E0_TAP_SLACK = 60
 # two via masks, they left nets up to 167 ps after six passes, so they use M7.
 E0_MAX_LAYER = M7
 E0_SETTINGS = $(LAYOUT_SETTINGS) $(ROUTE_SETTINGS) E0_NETLIST=$(E0_BUILD)/synth.v E0_BLOCK_LIBS="$(E0_PARTITION_LIBS)" \
-  E0_REACH=$(E0_REACH) E0_SLEW=$(E0_SLEW) E0_TABLE_SLEW=$(E0_TABLE_SLEW) E0_TAP_SLACK=$(E0_TAP_SLACK) E0_MAX_LAYER=$(E0_MAX_LAYER)
+  E0_REACH=$(E0_REACH) E0_SLEW=$(E0_SLEW) E0_TABLE_SLEW=$(E0_TABLE_SLEW) E0_TAP_SLACK=$(E0_TAP_SLACK) E0_MAX_LAYER=$(E0_MAX_LAYER) E0_REMAP=$(remap)
 
 $(E0_BUILD)/eco.stamp: FORCE
 	@test -f $(E0_FROM)/final.odb || { echo "e0: FAIL, no $(E0_FROM)/final.odb: route D0's top with its spares first"; exit 1; }
@@ -128,3 +128,8 @@ e0-fit-short:
 	else \
 	  echo "e0: the short reach did not stop with the reason, once"; tail -3 $(E0_SELFTEST)/eco.log; exit 1; \
 	fi
+
+# Order of every chain of the E0 top against the routed D0 top's
+.PHONY: e0-scan-order
+e0-scan-order:
+	python3 checks/scan_order.py $(E0_FROM)/final.def $(E0_BUILD)/final.def --order $(E0_BUILD)/reports/eco/scan_order.tsv

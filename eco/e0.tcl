@@ -37,24 +37,28 @@ close $out
 puts "e0: [array size d0_place] cells in the D0 top, fill included"
 
 # Write the netlist for the mapper, without fill and taps
-set out [open $work/layout.tsv w]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[regexp {^(FILLER|TAPCELL)} [$master getName]]} continue
-  lassign [$inst getLocation] x y
-  puts $out [join [list cell [$inst getName] [$master getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
-    [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]] \t]
-  foreach term [$inst getITerms] {
-    if {[[$term getMTerm] getSigType] in {POWER GROUND}} continue
-    set net [$term getNet]
-    puts $out [join [list pin [$inst getName] [[$term getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]] \t]
+proc write_netlist {out} {
+  global block dbu
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^(FILLER|TAPCELL)} [$master getName]]} continue
+    lassign [$inst getLocation] x y
+    puts $out [join [list cell [$inst getName] [$master getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+      [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]] \t]
+    foreach term [$inst getITerms] {
+      if {[[$term getMTerm] getSigType] in {POWER GROUND}} continue
+      set net [$term getNet]
+      puts $out [join [list pin [$inst getName] [[$term getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]] \t]
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] in {POWER GROUND}} continue
+    puts $out [join [list port [$bterm getName] [string tolower [$bterm getIoType]] [$net getName]] \t]
   }
 }
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$net getSigType] in {POWER GROUND}} continue
-  puts $out [join [list port [$bterm getName] [string tolower [$bterm getIoType]] [$net getName]] \t]
-}
+set out [open $work/layout.tsv w]
+write_netlist $out
 
 # Give the mapper each driven net's setup slack at SS, so that it can keep load off D0's tight paths
 foreach net [$block getNets] {
@@ -78,7 +82,7 @@ close $out
 set mapper [list python3 eco/e0_map.py --layout $work/layout.tsv --target $::env(E0_NETLIST) \
   --libs {*}$::env(SS_LIBS) --blocks {*}$::env(E0_BLOCK_LIBS) --reach $::env(E0_REACH) \
   --slew $::env(E0_TABLE_SLEW) --rc $::env(SET_RC_TCL) --tap-slack $::env(E0_TAP_SLACK) --slow $eco/slow_nets.txt \
-  --work $work --plan $eco/plan.tsv]
+  --remap $::env(E0_REMAP) --work $work --plan $eco/plan.tsv]
 if {[info exists ::env(E0_WITHOUT)] && [llength $::env(E0_WITHOUT)]} {
   lappend mapper --without {*}$::env(E0_WITHOUT)
 }
@@ -192,6 +196,14 @@ close $out
 set found [base_changes]
 if {[llength $found]} {
   error "e0: the router changed the base: [join [lrange $found 0 9] {, }]"
+}
+# Prove the rewired top equal to E0's netlist
+set out [open $work/changed.tsv w]
+write_netlist $out
+close $out
+if {[catch {exec python3 eco/e0_prove.py --layout $work/changed.tsv --target $::env(E0_NETLIST) --plan $eco/plan.tsv \
+  --libs {*}$::env(SS_LIBS) --blocks {*}$::env(E0_BLOCK_LIBS) >@ stdout 2>@ stderr}]} {
+  exit 1
 }
 lappend summary "spares used     [llength $used]"
 lappend summary "nets changed    [dict size $changed]"

@@ -68,7 +68,7 @@ def wires(words, units):
             continue
         if word == "RECT":
             layers.add(layer)
-            index = words.index(")", words.index(")", index) + 1) + 1
+            index = words.index(")", index) + 1
             continue
         via = re.match(r"(?i)via(\d)", word)
         if via:
@@ -142,8 +142,9 @@ for name in touched:
     if name not in after_plain:
         failures.append("no net %s in E0's DEF" % name)
         continue
-    length, layers = wires(after_nets[after_plain[name]][1], after_units)
-    if not length and len(after_nets[after_plain[name]][0]) > 1:
+    pins, words = after_nets[after_plain[name]]
+    length, layers = wires(words, after_units)
+    if "ROUTED" not in words and len(pins) > 1:
         failures.append("the net %s has no wire" % name)
     rows.append((length, name, layers, "new" if name not in before_plain else "rerouted"))
     change_layers |= layers
