@@ -49,8 +49,9 @@ E0_SLEW = 120
 E0_TABLE_SLEW = 128
 # A D0 net with less setup slack than this at SS is read through a spare buffer.
 E0_TAP_SLACK = 60
-# Highest layer of the changed nets. Held to M5, which would save two metal and
-# two via masks, they left nets up to 167 ps after six passes, so they use M7.
+# Highest layer of the changed nets' global routes. Held to M5 they took 54 spares
+# against 48 and 2,296 um of wire against 1,796, and the router still put one
+# net on M6, so the change saved one metal and one via mask; they use M7.
 E0_MAX_LAYER = M7
 E0_SETTINGS = $(LAYOUT_SETTINGS) $(ROUTE_SETTINGS) E0_NETLIST=$(E0_BUILD)/synth.v E0_BLOCK_LIBS="$(E0_PARTITION_LIBS)" \
   E0_REACH=$(E0_REACH) E0_SLEW=$(E0_SLEW) E0_TABLE_SLEW=$(E0_TABLE_SLEW) E0_TAP_SLACK=$(E0_TAP_SLACK) E0_MAX_LAYER=$(E0_MAX_LAYER) E0_REMAP=$(remap)
