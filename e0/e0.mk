@@ -36,8 +36,8 @@ E0_PARTITION_LIBS = $(foreach part,pme_bank pme_result,build/$(part)_d0/views/$(
 E0_PARTITION_LEFS = $(foreach part,pme_bank pme_result,build/$(part)_d0/views/$(part).lef)
 E0_PARTITION_GDS = $(foreach part,pme_bank pme_result,build/$(part)_d0/final.gds)
 # A gate may take a spare within this many um of the registers that the change
-# drives. E0's 48 gates fill six spare groups, and the sixth nearest lies 55 um
-# from the changed registers.
+# drives. E0's 47 spare gates and buffers come from the five nearest groups, the
+# farthest 43 um away; 20 um takes in three groups, too few (make e0-fit-selftest).
 E0_REACH = 60
 # A changed net whose transition at SS passes the 120 ps limit on the flow's
 # extracted wires is named to the mapper of the next pass.
