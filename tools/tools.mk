@@ -7,6 +7,9 @@ synthesize   = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 
 # Remap of a small netlist onto named cells alone, for a change on spare cells
 remap = tools/remap.sh
+# Detailed routing of a metal-only change, whose antennas are cured in metal alone,
+# since the router would otherwise cure them with repeaters
+METAL_ONLY_ROUTE = -bridge_antennas
 
 # Place and route
 PNR_TOOL  = laypnr
