@@ -54,7 +54,8 @@ E0_TAP_SLACK = 60
 # net on M6, so the change saved one metal and one via mask; they use M7.
 E0_MAX_LAYER = M7
 E0_SETTINGS = $(LAYOUT_SETTINGS) $(ROUTE_SETTINGS) E0_NETLIST=$(E0_BUILD)/synth.v E0_BLOCK_LIBS="$(E0_PARTITION_LIBS)" \
-  E0_REACH=$(E0_REACH) E0_SLEW=$(E0_SLEW) E0_TABLE_SLEW=$(E0_TABLE_SLEW) E0_TAP_SLACK=$(E0_TAP_SLACK) E0_MAX_LAYER=$(E0_MAX_LAYER) E0_REMAP=$(remap)
+  E0_REACH=$(E0_REACH) E0_SLEW=$(E0_SLEW) E0_TABLE_SLEW=$(E0_TABLE_SLEW) E0_TAP_SLACK=$(E0_TAP_SLACK) E0_MAX_LAYER=$(E0_MAX_LAYER) E0_REMAP=$(remap) \
+  E0_ROUTE_OPTIONS="$(METAL_ONLY_ROUTE)"
 
 $(E0_BUILD)/eco.stamp: FORCE
 	@test -f $(E0_FROM)/final.odb || { echo "e0: FAIL, no $(E0_FROM)/final.odb: route D0's top with its spares first"; exit 1; }

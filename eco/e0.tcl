@@ -182,10 +182,10 @@ if {[llength $found]} {
 
 # Route the changed nets
 # The global routes of the changed nets keep to E0_MAX_LAYER and below. Antennas
-# are cured with metal alone, since a repeater would be a new cell.
+# are cured with metal alone (E0_ROUTE_OPTIONS), since a repeater would be a new cell.
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(E0_MAX_LAYER)
 global_route -end_incremental -congestion_report_file $eco/reports/route/congestion_eco.rpt
-detailed_route -output_drc $eco/reports/route/drc.rpt -droute_end_iter 64 -bridge_antennas -verbose 1
+detailed_route -output_drc $eco/reports/route/drc.rpt -droute_end_iter 64 {*}$::env(E0_ROUTE_OPTIONS) -verbose 1
 set in [open $eco/reports/route/drc.rpt]
 set markers [regexp -all -line {^\s*violation type} [read $in]]
 close $in
