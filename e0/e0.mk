@@ -48,6 +48,8 @@ E0_SLEW = 120
 # tenth (a NAND2x1 on 38 um of wire read 103 ps routed and 115 ps in the table).
 E0_TABLE_SLEW = 128
 # A D0 net with less setup slack than this at SS is read through a spare buffer.
+# At 60 ps the crossing into u_bridge.xfer_rdata[18] keeps 36.1 ps of its 65.6;
+# at 100 ps it kept 46.1 ps but the change took 56 spares against 48.
 E0_TAP_SLACK = 60
 # Highest layer of the changed nets' global routes. Held to M5 they took 54 spares
 # against 48 and 2,296 um of wire against 1,796, and the router still put one
