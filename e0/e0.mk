@@ -46,7 +46,9 @@ E0_SLEW = 120
 # at which its SS Liberty table reaches this transition for a 40 ps input, with
 # the wire lumped. The table read so overstates the routed transition by about a
 # tenth (a NAND2x1 on 38 um of wire read 103 ps routed and 115 ps in the table).
-E0_TABLE_SLEW = 128
+# On the D0 top whose spare flops follow every clock, 128 ps still left two to
+# four changed nets over 120 ps after each of six passes, and 115 ps closes in three.
+E0_TABLE_SLEW = 115
 # A D0 net with less setup slack than this at SS is read through a spare buffer.
 # At 60 ps the crossing into u_bridge.xfer_rdata[18] keeps 36.1 ps of its 65.6;
 # at 100 ps it kept 46.1 ps but the change took 56 spares against 48.
