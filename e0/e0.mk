@@ -50,9 +50,11 @@ E0_SLEW = 120
 # four changed nets over 120 ps after each of six passes, and 115 ps closes in three.
 E0_TABLE_SLEW = 115
 # A D0 net with less setup slack than this at SS is read through a spare buffer.
-# At 60 ps the crossing into u_bridge.xfer_rdata[18] keeps 36.1 ps of its 65.6;
-# at 100 ps it kept 46.1 ps but the change took 56 spares against 48.
-E0_TAP_SLACK = 60
+# On the D0 top whose spare flops follow every clock, the change misses setup
+# at SS on the crossing from u_axi.xfer_addr[14] into u_bridge, by 45.5 ps at
+# 60 ps, by 47.7 ps at 100 ps, and at 150 ps it left a net over 120 ps after
+# six passes; the net is read with wire to the far spares at every setting.
+E0_TAP_SLACK = 100
 # Highest layer of the changed nets' global routes. Held to M5 they took 54 spares
 # against 48 and 2,296 um of wire against 1,796, and the router still put one
 # net on M6, so the change saved one metal and one via mask; they use M7.
@@ -113,6 +115,18 @@ e0 e0-layout: e0-synth
 
 e0-final: $(E0_BUILD)/final.gds $(E0_BUILD)/reports/eco/e0.rpt
 	@cat $(E0_BUILD)/reports/eco/e0.rpt
+	@awk '/^setup at SS in the whole top, worst/ { slack = $$(NF - 1) } \
+	  END { if (slack == "") { print "e0: FAIL, the report gives no setup at SS"; exit 1 } \
+	        if (slack + 0 < 0) { print "e0: FAIL, setup at SS " slack " ps in the whole top"; exit 1 } \
+	        print "e0: setup at SS " slack " ps in the whole top" }' $(E0_BUILD)/reports/eco/e0.rpt
+
+# E0's top signed off after D0's levels, also where the change misses a target
+.PHONY: e0-signoff
+e0-signoff:
+	status=0; \
+	$(MAKE) e0-layout || status=1; \
+	signoff run signoff/pme_top_e0.toml $(D0_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pme_top_e0 || status=1; \
+	exit $$status
 
 # The change with a reach that takes in three spare groups, which must stop once with the reason
 E0_SELFTEST = build/e0_selftest
