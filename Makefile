@@ -708,8 +708,8 @@ all:
 	$(MAKE) LEVEL=pme_top place picture
 
 # Every level of A0 and then of B0 routed, streamed and signed off, the partitions first, then
-# C0's top, then every level of D0, then the own checks; a failing level does not stop the next,
-# and the exit status tells of all
+# C0's top, then every level of D0, then E0's top, then the own checks; a failing level does not
+# stop the next, and the exit status tells of all
 SIGNOFF_OUT = build/signoff
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_FLAGS =
@@ -725,10 +725,12 @@ signoff:
 	$(MAKE) b0-signoff || status=1; \
 	$(MAKE) c0-signoff || status=1; \
 	$(MAKE) d0-signoff || status=1; \
+	$(MAKE) e0-signoff || status=1; \
 	$(MAKE) layout-checks || status=1; \
 	$(MAKE) REV=b0 layout-checks || status=1; \
 	$(MAKE) REV=c0 layout-checks || status=1; \
 	$(MAKE) REV=d0 layout-checks || status=1; \
+	$(MAKE) REV=e0 layout-checks || status=1; \
 	exit $$status
 
 # Targets by level name
