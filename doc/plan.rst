@@ -768,6 +768,7 @@ Every 28.3 um bin that holds logic gets one group, the rest of the share goes to
 Groups are then added at the farthest cell until every standard cell has a group within 20 um.
 The top's spares are sized by the same 20 um rule alone, over the logic that a fix can reach: ingress, the AXI4-Lite slave and bridge, the verdict path, and the clocking and reset logic.
 At least four groups lie within 20 um of the slave and the bridge, where C0's change fell.
+A group's flop takes the clock of the flop nearest it, and a group is added wherever a flop outside the pass-through strips has no spare flop of its own clock within 20 um, since a fix that adds state needs a flop on the clock of the logic it changes.
 The pass-through stages in the 10 um side strips have nothing to change, so each strip gets a token share of two groups.
 The gates and tie cells are marked so that repair neither removes nor resizes them, while the flip-flops stay free for the clock tree builder.
 

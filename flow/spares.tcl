@@ -184,6 +184,47 @@ proc nearest_clock {flops x y} {
   return $best
 }
 
+# Take each group's flop onto the clock of the flop nearest it
+set clocks [lmap place $places {nearest_clock $flops {*}$place}]
+
+# Add a group where a flop outside the strips has no spare flop of its own clock within reach
+# A fix that adds state needs a spare flop on the clock of the logic it
+# changes. At the D0 top the flops nearest the AXI4-Lite slave's groups were
+# the bridge's, on core_clk, and no spare flop of the slave's clock was near.
+set by_clock {}
+foreach flop $flops {
+  lassign $flop x y inst
+  if {$strip && ($x < [$die xMin] + $strip || $x > [$die xMax] - $strip)} continue
+  set port [driving_port [[$inst findITerm CLK] getNet]]
+  if {$port ne ""} {
+    dict lappend by_clock $port [list $x $y]
+  }
+}
+dict for {port points} $by_clock {
+  set distances [lmap point $points {
+    set best 1e18
+    foreach place $places clock $clocks {
+      if {$clock eq $port} {
+        set best [expr {min($best, hypot([lindex $place 0] - [lindex $point 0], [lindex $place 1] - [lindex $point 1]))}]
+      }
+    }
+    set best
+  }]
+  set added 0
+  while 1 {
+    set farthest [lindex [lsort -real -decreasing -indices $distances] 0]
+    if {[lindex $distances $farthest] <= $reach} break
+    set place [lindex $points $farthest]
+    lappend places $place
+    lappend clocks $port
+    incr added
+    set distances [lmap point $points distance $distances {
+      expr {min($distance, hypot([lindex $place 0] - [lindex $point 0], [lindex $place 1] - [lindex $point 1]))}
+    }]
+  }
+  puts "spares: [llength $points] flops on $port, $added groups added for a spare flop of that clock within reach"
+}
+
 # Build the groups, inputs on the group's tie cell and the flop on its domain's clock
 # Gates and ties are kept from repair. The flop stays free, since the tree
 # builder stops at a flop that may not be touched, and its data input on the
@@ -191,11 +232,10 @@ proc nearest_clock {flops x y} {
 set enable [[$block findBTerm scan_en] getNet]
 set index 0
 set inventory {}
-foreach place $places {
+foreach place $places clock $clocks {
   lassign $place x y
   set prefix [format "spare_%03d" $index]
   set tie [odb::dbNet_create $block "${prefix}_tie"]
-  set clock [nearest_clock $flops $x $y]
   foreach {kind pattern count} $spare_kinds {
     set master [dict get $masters $kind]
     for {set copy 0} {$copy < $count} {incr copy} {
