@@ -240,3 +240,54 @@ Its plan was reviewed before the build, and the plan was corrected for each find
      - serious
      - R20 is not taken up in D0, so A0's pin placement is kept and R20 stays open. D0's result partition needed its own routing changes to route with no overflow (run 20).
      - The result partition's global route on D0 (runs 20 and 21)
+
+Review of revision E0
+---------------------
+
+Revision E0 adds a table write lock to D0 as a metal-only change on spare cells, which D0's base carries at every level from release 1.3 on.
+Its plan was reviewed before the spares were placed and before E0's logic was written, and the plan was corrected for each finding below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 27 8 26 19
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1. A core reset with the lock set leaves the slice matching nothing.
+     - The core reset clears every prefix mask, so with the lock still set every ``PREFIX_MASK`` write of the reload gets SLVERR and no verdict reports a hit until the AXI4-Lite slave is reset.
+     - serious
+     - The lock is also cleared while the core reset is in effect, through the slave's view of the core side's ready, and the reset table of *Chinhoyi-PME ports and registers* says so.
+     - ``test=reset_core`` in E0's bench patch, which sets the lock, resets the core alone, loads the prefixes again and sees matches
+   * - E2. Suffix entries could not be read back while locked.
+     - ``SUFFIX_READ`` is a write and the only read path of a suffix entry, so a lock over the whole bank region broke AXI4-Lite access to every table.
+     - serious
+     - The lock blocks only the writes that change a signature or a rule: ``PREFIX_VALUE`` and ``PREFIX_MASK`` (0x0000 to 0x07FF), ``SUFFIX_WRITE`` (0x0840) and ``RULE_WRITE`` (0x40010).
+     - ``test=axi_errors`` in E0's bench patch, with each blocked register refused and read back unchanged and every open register working as in D0
+   * - E3. A bank with spares outgrows the die's height.
+     - The bank grows north in 2.16 um steps from D0's 257.04 um, so 2% of spares would take it to 259.20 um, over the 258.96 um between the top's strips.
+     - serious
+     - Every partition keeps D0's height (``CORE_HEIGHT`` in the bank's D0 settings) and grows in width, and the top's channels give the row its width.
+     - The own floorplan and cell target checks on D0 and sign-off's frozen check of the D0 top against C0 (run 22)
+   * - E4. A share of the top's cells gives too few spares where a fix lands.
+     - The top's logic lies along about 2,300 um of strips and channels, so a share of its cells leaves gaps, and a share by flip-flops puts three quarters of the spares in the pass-through stages.
+     - serious
+     - The top's spares follow the 20 um rule over the logic that a fix can reach, with four or more groups by the AXI4-Lite slave and bridge and a token share of two groups in each pass-through strip.
+     - ``make REV=d0 spare-inventory`` (run 22), with six groups within 20 um of the slave and bridge, and E0's mapping (run 23), which took 53 gates from spares up to 47.1 um away, since the groups within 20 um hold too few (``make e0-fit-selftest``), and whose longest changed net is 77.6 um
+   * - E5. The library has no 2:1 mux.
+     - A spare group planned with a mux cell could not be built from ASAP7's cells.
+     - minor
+     - The group carries an AO22 in its place.
+     - ``make REV=d0 spare-inventory``, which checks every group's cells (run 22)
+   * - E6. The design check allows twelve bench runs, and D0 already has twelve.
+     - A run of its own for E0 would take the count to thirteen.
+     - minor
+     - E0's tests extend four existing runs through ``e0/bench.patch``.
+     - Sign-off's design and bench checks on E0, in CI and in run 23
+   * - E7. A spare gate on the crossing into the bridge would likely fail setup at 1.1 GHz.
+     - D0's crossing from the AXI4-Lite slave into ``u_bridge`` meets setup at SS by +25.4 ps (run 21), and one more gate on it takes about that.
+     - minor
+     - The slave decides the block on ``axi_clk`` when it starts the access and hands the bridge the address with bit 0 set, so the unchanged bridge refuses it as C0's misaligned write, and nothing on the core side changes.
+     - E0's sign-off slack check (run 23), which fails by 26.8 ps on this crossing: the core side is unchanged, but the lock's read decode loads ``u_axi.xfer_addr[14]``, whose path into ``u_bridge`` then misses, so the finding stands open for the change's wiring

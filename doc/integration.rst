@@ -6,18 +6,18 @@ You integrate the top level ``pme_top`` as one hard block in ASAP7.
 It holds four instances of the bank partition ``pme_bank``, one result partition ``pme_result`` and its own logic, and it routes on M1 to M7, so you route over it on M8 and above.
 The slice takes ``core_clk`` at 1.0 GHz, ``axi_clk`` at 500 MHz and ``pb_clk`` at 1.1 GHz (D0: ``core_clk`` at 1.1 GHz and ``axi_clk`` at 550 MHz), and it is fed from your M8 straps.
 
-Four revisions are delivered.
+Five revisions are described here.
 A0 is the slice as built by the flow, and B0 is A0 after one ECO round on each routed A0 database, with 10 ps of hold uncertainty and 120 ps of data transition.
 The ECO keeps the outline, pins, power grid, clock tree and scan order, so the outline, pin map, supplies and scan chains below hold for both revisions, and the tables give A0 and B0 side by side wherever a figure differs.
 C0 is B0 with AXI4-Lite error responses, made by a functional ECO on the routed B0 top that keeps B0's partitions as they are.
-D0 is the 1.1 GHz grade with C0's function, built anew at every level, and it keeps A0's outline, pins and supply straps.
-What C0 changes for you is in `Revision C0`_ and what D0 changes in `Revision D0`_, and everything else in this guide holds for C0 as for B0.
+D0 is the 1.1 GHz grade with C0's function, built anew at every level with spare cells in its base layers, and it keeps A0's outline, pins and supply straps.
+E0 is D0 with a table write lock, made in metal alone from D0's spare cells, and it is not yet signed off.
+What C0 changes for you is in `Revision C0`_, what D0 changes in `Revision D0`_ and what E0 changes in `Revision E0`_, and everything else in this guide holds for C0 as for B0.
 
-This guide goes with release 1.2 of the slice.
-Its figures come from run 21, which ran ``make signoff D0_SIGNOFF_FLAGS=--record`` with 8 threads on a clean clone and an empty build folder, in 151 minutes.
-It routed and signed off every level of A0, B0 and C0, with every final DEF the same byte for byte as in runs 18 and 19, then built and signed off every level of D0, and ran the project's own checks on all four revisions.
-So the figures below that name run 18 or 19 hold for run 21 too.
-The hand-off views, their sizes and the read-back check in `Hand-off views`_ come from ``make views`` at commit cef2fd4 on run 18's layouts, C0's from ``make views`` on C0's layout, and D0's from ``make views`` at commit 7b27ce5 on run 21's layouts.
+This guide goes with release 1.3 of the slice, which is under way.
+The figures of A0, B0 and C0 come from run 21, which ran ``make signoff D0_SIGNOFF_FLAGS=--record`` with 8 threads on a clean clone and an empty build folder, in 151 minutes, and rebuilt every final DEF of those revisions byte for byte as in runs 18 and 19, so the figures below that name run 18 or 19 hold for run 21 too.
+Run 22 rebuilt those seven DEFs byte for byte again, and rebuilt and signed off every level of D0 with spares, and run 23 made E0's change on run 22's D0 top.
+The hand-off views, their sizes and the read-back check in `Hand-off views`_ come from ``make views`` at commit cef2fd4 on run 18's layouts, C0's from ``make views`` on C0's layout, and D0's from ``make views`` on run 22's layouts.
 What you see at the ports and registers is specified in *Chinhoyi-PME ports and registers*, and the floorplan, clocking and budgets are derived in the *Chinhoyi-PME plan*.
 
 Outline
@@ -758,12 +758,12 @@ The verdict latency is A0's, 17 cycles of ``core_clk`` from the last word to the
 The slice accepts one word per cycle on the workload, 1,100 Mwords/s at 1.1 GHz.
 The testbench's ``throughput_mwps`` figure counts accepted words per 1,000 cycles, so it reads 1000.0 at any clock, and the figure is held to 781.25, which at 1.1 GHz is the stricter bar.
 
-The D0 top draws 130.6 mW on the testbench's workload in the sign-off, with each partition's own power inside it.
-The result partition's eight register files are clocked only on an access (``d0/rtl.patch``), which takes the partition from 62.9 mW at 1.0 GHz in A0 to 28.7 mW at 1.1 GHz, counting each register file at the specification's 0.99 mW where its gated Liberty power is 0.14 to 0.22 mW.
-``make REV=d0 flat-ir`` gives 0.64% on VDD and 0.59% on VSS for the whole slice against 2%, 0.24% on VDD and 0.23% on VSS for the top's grid to ``u_result``'s pins against 1.2%, and at most 0.43% for a partition's own grid against 0.8%.
+The D0 top draws 129.2 mW on the testbench's workload in the sign-off of run 22, with each partition's own power inside it.
+The result partition's eight register files are clocked only on an access (``d0/rtl.patch``), which takes the partition from 62.9 mW at 1.0 GHz in A0 to 28.8 mW at 1.1 GHz, counting each register file at the specification's 0.99 mW where its gated Liberty power is 0.14 to 0.22 mW.
+``make REV=d0 flat-ir`` gives 0.69% on VDD and 0.62% on VSS for the whole slice against 2%, 0.23% for the top's grid to ``u_result``'s pins against 1.2%, and at most 0.46% for a partition's own grid against 0.8% (run 22).
 The M7 straps and the feed points of `Supplies and IR drop`_ hold for D0, and no strap was strengthened.
 
-.. list-table:: D0 at sign-off (run 21, setup at SS and hold at the worst corner, in ``func``)
+.. list-table:: D0 at sign-off (run 22, setup at SS and hold at the worst corner, in ``func``)
    :header-rows: 1
 
    * - Level
@@ -773,32 +773,78 @@ The M7 straps and the feed points of `Supplies and IR drop`_ hold for D0, and no
      - Die, um
    * - ``pme_bank``
      - SIGNOFF PASS
-     - +21.8 ps
-     - +7.6 ps
+     - +10.8 ps
+     - +6.4 ps
      - 65.880 x 257.040
    * - ``pme_result``
      - SIGNOFF PASS
-     - +76.2 ps
-     - +4.5 ps
-     - 62.208 x 257.040
+     - +43.5 ps
+     - +10.0 ps
+     - 62.424 x 257.040
    * - ``pme_top``
      - SIGNOFF OPEN
-     - +18.3 ps
-     - +6.1 ps
+     - +12.8 ps
+     - +6.3 ps
      - 393.288 x 282.960
 
-The partitions are sized from their own cell area at 50% and 54%, so the bank stands one macro pitch taller than A0's and the result partition 0.43 um wider, and the four channels are 11.808 um wide.
+The partitions are sized from their own cell area with their spares at 50% and 54%, the bank at D0's 257.04 um height and the result partition 62.424 um wide, and the four channels are 11.760 um wide.
 Their port budgets follow A0's split of the shorter period: a partition input driven from one top register across the die keeps 381.7 ps inside the partition, and the other groups are in the partitions' constraints (``constraints/LEVEL.d0.func.sdc``).
-D0's hand-off SDC of each partition is written in OpenSTA against the register that sign-off takes, so read back it gives the sign-off's setup slack (``make REV=d0 LEVEL=pme_bank handoff-sdc``: +21.8 ps, as sign-off for the bank and +76.2 ps, as sign-off for the result partition).
-The result partition's ``vd_ready`` budget of 450 ps outside is below the 514.5 ps after the mean clock arrival at which the D0 top delivers it (``make partition-budgets``), so if you time that partition alone, allow it 530 ps there.
+D0's hand-off SDC of each partition is written in OpenSTA against the register that sign-off takes, so read back it gives the sign-off's setup slack (``make REV=d0 LEVEL=pme_bank handoff-sdc``).
+The result partition takes ``vd_ready`` at 530 ps after the clock, the slice's 450 ps outside plus the top's port buffer and reset gate and a margin, and the D0 top delivers it at 525.5 ps (``make REV=d0 partition-budgets``).
+
+Revision E0
+-----------
+
+E0 is D0 with a table write lock, ``TABLE_LOCK`` at 0x50010, made as a change in metal alone on the routed D0 top.
+Once you set the lock, no prefix, suffix entry or rule can be changed until a reset, while every table, counter and status register stays readable.
+The register, the writes that it blocks and E0's responses are specified in *Chinhoyi-PME ports and registers*.
+
+Program E0 in this order:
+
+1. Load the suffix entries and rules, clear the counters, and write the prefix values and masks, as for D0.
+2. Write 1 to ``TABLE_LOCK`` and wait for its response. Every write accepted after that response that would change a prefix, a suffix entry or a rule gets SLVERR and changes nothing.
+3. After a core reset, which clears both the prefix masks and the lock, load the prefixes again and set the lock again. An AXI4-Lite reset clears the lock alone.
+
+Everything else at the ports is as in D0: with the lock clear, E0 behaves as D0, and E0 has D0's outline, pins, partitions, clocks, budgets and scan chains.
+The lock is a spare flop on ``axi_clk`` that already stood in the ``axi_clk`` chain, so the chain order is D0's and the lock is scanned in place.
+
+The change uses 54 of the top's spare cells and leaves 1,181 for later changes, as run 23 gives them:
+
+.. list-table:: Spare cells of the E0 top (run 23)
+   :header-rows: 1
+
+   * - Kind
+     - Used by E0
+     - Left
+   * - SDFHx1 scan flop
+     - 1
+     - 94
+   * - NAND2x1, NOR2x1
+     - 10, 9
+     - 180, 181
+   * - AND2x2, OR2x2
+     - 4, 5
+     - 91, 90
+   * - AOI21x1, OAI21x1, AO22x1
+     - 5, 4, 6
+     - 90, 91, 89
+   * - INVx2
+     - 5
+     - 185
+   * - BUFx4
+     - 5
+     - 90
+
+The partitions keep their own spares, 54 groups in each bank and 31 in the result partition, all unused.
+E0 is not signed off: the lock's read decode loads ``u_axi.xfer_addr[14]``, whose path into ``u_bridge`` then misses setup at SS (-26.8 ps in the sign-off of run 23), so E0's hand-off views are not written.
 
 Hand-off views
 --------------
 
 ``make views`` writes the hand-off views of every revision, from each level's routed database and GDS.
-A0 comes from ``build/LEVEL/``, B0 from the ECO's ``build/LEVEL_b0/``, C0's top from ``build/pme_top_c0/`` and D0 from ``build/LEVEL_d0/``, and the views go to ``build/views/REV/LEVEL/``.
+A0 comes from ``build/LEVEL/``, B0 from the ECO's ``build/LEVEL_b0/``, C0's top from ``build/pme_top_c0/``, D0 from ``build/LEVEL_d0/`` and E0's top from ``build/pme_top_e0/``, and the views go to ``build/views/REV/LEVEL/``.
 The target fails on the first level whose database, GDS or constraints are missing and names the file, so a hand-off never goes out short of a level.
-``make views REVISIONS=a0`` builds A0 alone, and ``REVISIONS="a0 b0"`` leaves C0 and D0 out.
+``make views REVISIONS=a0`` builds A0 alone, and ``REVISIONS="a0 b0"`` leaves C0 to E0 out.
 The target never routes a level, so you route and sign off first (``make signoff``).
 The top's Liberty and LEF views are made with its partitions' hand-off views of the same revision.
 
@@ -949,11 +995,12 @@ The reference pins in the top's written SDC arrive within 3.7 ps of the sign-off
 Open items
 ----------
 
-Release 1.2 delivers A0, B0, C0 and D0 from run 21, and no revision is signed off in full at the top.
-In run 21 the bank and the result partition give SIGNOFF PASS in A0, B0 and D0, and in run 18 the A0 and B0 partitions passed the sign-off's release bars too, which allow nothing open.
-The top stands at SIGNOFF OPEN in all four revisions, on its ir and drc checks alone, which are faults of the sign-off command and are listed in ``signoff/pending`` with reasons that begin with ``tool:``.
+Release 1.3 describes A0, B0 and C0 from run 21, D0 with spares from run 22 and E0 from run 23, and no revision is signed off in full at the top.
+In runs 21 and 22 the bank and the result partition give SIGNOFF PASS in A0, B0 and D0, and in run 18 the A0 and B0 partitions passed the sign-off's release bars too, which allow nothing open.
+The top stands at SIGNOFF OPEN in A0 to D0, on its ir and drc checks alone, which are faults of the sign-off command and are listed in ``signoff/pending`` with reasons that begin with ``tool:``.
 ``make flat-ir`` stands in for the ir check and ``make nested-pins`` for the drc check, and both pass on every revision.
-D0's figures are in `Revision D0`_, where its top reads 1.75% and 1.93% in the ir check and 3,312 M4.W.3 markers in the drc check.
+D0's figures are in `Revision D0`_, where its top reads 1.75% and 1.96% in the ir check and 3,364 M4.W.3 markers in the drc check (run 22).
+E0's top misses setup at SS on the crossing into ``u_bridge`` and is not signed off (`Revision E0`_).
 
 .. list-table::
    :header-rows: 1

@@ -5,7 +5,7 @@ Each row is one run that decided something, with its record.
 Timing is at SS (0.63 V, 100 C) with scan flops, clock gates, 5% OCV, 10% on the SRAMs and the specification's uncertainty.
 Runs 01 to 06 stop at placement: their timing is on ideal clocks and placement parasitics, hold is the worst hold slack at SS, and overflow and DRC are not measured.
 Run 07 gives sign-off's figures on the routed layouts: propagated clocks, extracted parasitics, setup at SS and hold at the worst of SS, TT and FF, and the router's markers.
-Runs 13 and 14 give the flow's own final reports (hold at FF), run 16 sign-off's figures on B0 layouts built with 4 threads, runs 17 and 18 sign-off's figures of A0 and B0 from clean rebuilds, with B0's 10 ps of hold uncertainty in the B0 rows, run 19 those of A0, B0 and C0, with B0's constraints in the C0 row, and runs 20 and 21 those of D0 at 1.1 GHz with D0's constraints, run 20 in the main build and run 21 from a clean checkout, which gave every A0, B0 and C0 level run 19's figures again.
+Runs 13 and 14 give the flow's own final reports (hold at FF), run 16 sign-off's figures on B0 layouts built with 4 threads, runs 17 and 18 sign-off's figures of A0 and B0 from clean rebuilds, with B0's 10 ps of hold uncertainty in the B0 rows, run 19 those of A0, B0 and C0, with B0's constraints in the C0 row, runs 20 and 21 those of D0 at 1.1 GHz with D0's constraints, run 20 in the main build and run 21 from a clean checkout, which gave every A0, B0 and C0 level run 19's figures again, run 22 those of D0 with spare cells and run 23 those of E0, both in the main build.
 Overflow is counted after the global route's repair from run 13 on.
 
 .. list-table::
@@ -582,6 +582,50 @@ Overflow is counted after the global route's repair from run 13 on.
      - 2,335.9
      - `21 Revision D0, and release 1.2`_
 
+   * - 22
+     - bank D0
+     - signed off, with spares
+     - +10.8
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 5,641.5
+     - `22 D0 with spare cells`_
+
+   * - 22
+     - result D0
+     - signed off, with spares
+     - +43.5
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 3,417.0
+     - `22 D0 with spare cells`_
+
+   * - 22
+     - top D0
+     - signed off, open, with spares
+     - +12.8
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 2,361.6
+     - `22 D0 with spare cells`_
+
+   * - 23
+     - top E0
+     - sign-off fails setup
+     - -26.8
+     - -109.2
+     - +6.0
+     - 0
+     - 0
+     - 2,361.6
+     - `23 Revision E0 on spare cells`_
+
 .. _01 Synthesis and sizing: 01_synthesis_sizing.rst
 .. _02 First placement of every level: 02_first_placement.rst
 .. _03 Bench on the RTL as the mutation run reads it: 03_mutation_read.rst
@@ -603,3 +647,5 @@ Overflow is counted after the global route's repair from run 13 on.
 .. _19 Revision C0, and release 1.1: 19_c0_release.rst
 .. _20 Revision D0, the first pass: 20_d0_first_pass.rst
 .. _21 Revision D0, and release 1.2: 21_d0_release.rst
+.. _22 D0 with spare cells: 22_d0_spares.rst
+.. _23 Revision E0 on spare cells: 23_e0_change.rst

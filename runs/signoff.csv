@@ -31,18 +31,18 @@ pme_bank_b0,timed_endpoints,25098
 pme_bank_b0,wire_length_um,283599
 pme_bank_d0,bench_throughput_mwps,1000
 pme_bank_d0,bench_verdict_latency_cycles,17
-pme_bank_d0,cell_area_um2,5509.69
+pme_bank_d0,cell_area_um2,5641.47
 pme_bank_d0,core_area_um2,15557.4
 pme_bank_d0,die_area_um2,16933.8
 pme_bank_d0,excepted_endpoints,0
 pme_bank_d0,exceptions,2
-pme_bank_d0,hold_slack_ns,0.007619
+pme_bank_d0,hold_slack_ns,0.006422
 pme_bank_d0,period_ns,0.909
-pme_bank_d0,power_mw,21.1405
-pme_bank_d0,setup_slack_ns,0.021831
+pme_bank_d0,power_mw,21.0141
+pme_bank_d0,setup_slack_ns,0.010772
 pme_bank_d0,synth_cells,26523
-pme_bank_d0,timed_endpoints,25166
-pme_bank_d0,wire_length_um,293258
+pme_bank_d0,timed_endpoints,25274
+pme_bank_d0,wire_length_um,293162
 pme_result,bench_throughput_mwps,1000
 pme_result,bench_verdict_latency_cycles,17
 pme_result,cell_area_um2,3224.61
@@ -75,18 +75,18 @@ pme_result_b0,timed_endpoints,19426
 pme_result_b0,wire_length_um,215425
 pme_result_d0,bench_throughput_mwps,1000
 pme_result_d0,bench_verdict_latency_cycles,17
-pme_result_d0,cell_area_um2,3374.57
-pme_result_d0,core_area_um2,14629.5
-pme_result_d0,die_area_um2,15989.9
+pme_result_d0,cell_area_um2,3417.01
+pme_result_d0,core_area_um2,14684
+pme_result_d0,die_area_um2,16045.5
 pme_result_d0,excepted_endpoints,0
 pme_result_d0,exceptions,2
-pme_result_d0,hold_slack_ns,0.004496
+pme_result_d0,hold_slack_ns,0.010019
 pme_result_d0,period_ns,0.909
-pme_result_d0,power_mw,28.7454
-pme_result_d0,setup_slack_ns,0.076227
-pme_result_d0,synth_cells,16225
-pme_result_d0,timed_endpoints,19458
-pme_result_d0,wire_length_um,226381
+pme_result_d0,power_mw,28.8292
+pme_result_d0,setup_slack_ns,0.043498
+pme_result_d0,synth_cells,15901
+pme_result_d0,timed_endpoints,19520
+pme_result_d0,wire_length_um,235108
 pme_top,bench_throughput_mwps,1000
 pme_top,bench_verdict_latency_cycles,17
 pme_top,cell_area_um2,2145.29
@@ -137,16 +137,31 @@ pme_top_c0,timed_endpoints,8248
 pme_top_c0,wire_length_um,364428
 pme_top_d0,bench_throughput_mwps,1000
 pme_top_d0,bench_verdict_latency_cycles,17
-pme_top_d0,cell_area_um2,2335.86
+pme_top_d0,cell_area_um2,2361.62
 pme_top_d0,core_area_um2,109827
 pme_top_d0,die_area_um2,111285
 pme_top_d0,excepted_endpoints,20
 pme_top_d0,exceptions,10
-pme_top_d0,hold_slack_ns,0.006108
+pme_top_d0,hold_slack_ns,0.006253
 pme_top_d0,max_delays_ns,12.727
 pme_top_d0,period_ns,0.909
-pme_top_d0,power_mw,130.553
-pme_top_d0,setup_slack_ns,0.018321
+pme_top_d0,power_mw,129.205
+pme_top_d0,setup_slack_ns,0.012837
 pme_top_d0,synth_cells,4003
-pme_top_d0,timed_endpoints,8248
-pme_top_d0,wire_length_um,347873
+pme_top_d0,timed_endpoints,8438
+pme_top_d0,wire_length_um,306251
+pme_top_e0,bench_throughput_mwps,1000
+pme_top_e0,bench_verdict_latency_cycles,17
+pme_top_e0,cell_area_um2,2361.62
+pme_top_e0,core_area_um2,109827
+pme_top_e0,die_area_um2,111285
+pme_top_e0,excepted_endpoints,20
+pme_top_e0,exceptions,10
+pme_top_e0,hold_slack_ns,0.006029
+pme_top_e0,max_delays_ns,12.727
+pme_top_e0,period_ns,0.909
+pme_top_e0,power_mw,129.207
+pme_top_e0,setup_slack_ns,-0.026847
+pme_top_e0,synth_cells,4026
+pme_top_e0,timed_endpoints,8440
+pme_top_e0,wire_length_um,308023
