@@ -789,7 +789,7 @@ The M7 straps and the feed points of `Supplies and IR drop`_ hold for D0, and no
 
 The partitions are sized from their own cell area with their spares at 50% and 54%, the bank at D0's 257.04 um height and the result partition 62.424 um wide, and the four channels are 11.760 um wide.
 Their port budgets follow A0's split of the shorter period: a partition input driven from one top register across the die keeps 381.7 ps inside the partition, and the other groups are in the partitions' constraints (``constraints/LEVEL.d0.func.sdc``).
-D0's hand-off SDC of each partition is written in OpenSTA against the register that sign-off takes, so read back it gives the sign-off's setup slack (``make REV=d0 LEVEL=pme_bank handoff-sdc``).
+D0's hand-off SDC of each partition is written in OpenSTA against the register that sign-off takes, so read back it gives the sign-off's setup slack (``make REV=d0 LEVEL=pme_bank handoff-sdc``: +10.8 ps for the bank and +43.5 ps for the result partition, each as sign-off, on run 22's layouts).
 The result partition takes ``vd_ready`` at 530 ps after the clock, the slice's 450 ps outside plus the top's port buffer and reset gate and a margin, and the D0 top delivers it at 525.5 ps (``make REV=d0 partition-budgets``).
 
 Revision E0

@@ -60,6 +60,7 @@ Closed in every revision:
 - B0 by a scripted ECO round on each routed A0 level (`eco/eco.mk`), and C0 by a scripted functional change on the routed B0 top (`eco/c0.mk`, `eco/c0.tcl`), each held by sign-off's frozen check ([runs/16](runs/16_b0_eco.rst), [runs/19](runs/19_c0_release.rst)). The C0 change stops with a message when an added cell has no placed neighbour (`make c0-neighbour-selftest`).
 - D0 at 1.1 GHz at every level, from the same verdict-path stages as A0 (D1), with each partition sized from its own cell area (D2), the register files' clocks gated, which takes the result partition from 62.9 mW at 1.0 GHz to 28.7 mW at 1.1 GHz with each register file charged 0.99 mW (D3), `axi_clk` generated from `core_clk` in both modes (D4), and the top's outline, ports, pins and pin order held to the routed C0 top by sign-off's frozen check ([runs/20](runs/20_d0_first_pass.rst), [runs/21](runs/21_d0_release.rst), [doc/design_review.rst](doc/design_review.rst)).
 - D0 with spare cells at every level (`flow/spares.tcl`, planned in [doc/plan.rst](doc/plan.rst)): about 2% of each partition's cells in groups spread by logic density with one within 20 um of every cell, and at the top one group within 20 um of every cell outside the pass-through strips, six by the AXI4-Lite slave and bridge and a spare flop of each clock within 20 um of that clock's flops (`make REV=d0 spare-inventory`, E3, E4, E5). Each partition keeps D0's height, and the top keeps C0's outline, ports, pins and pin order (sign-off's frozen check) ([runs/22](runs/22_d0_spares.rst)).
+- D0's hand-off views were written again on run 22's layouts (`make views REVISIONS=d0`), and each partition's hand-off SDC read back gives the sign-off's setup slack (`make REV=d0 LEVEL=pme_bank handoff-sdc`: bank +10.8 ps, result +43.5 ps).
 - The result partition's `vd_ready` budget is derived from the top (450 ps outside, the top's own 64.5 ps and 15.5 ps of margin, 530 ps), and the partition closes against it; `make REV=d0 partition-budgets` passes, with `vd_ready` arriving at 525.5 ps.
 - The result partition routes with 10% of its tracks kept back, where D0 had 8%, after two changes at the congestion's cause: two macro pitches between the register file rows and the read band's cap from 40 um below the upper rule tables ([runs/22](runs/22_d0_spares.rst)).
 - The three D0 copies of shared scripts are gone: the shared scripts take D0's settings as parameters with A0's values as defaults, every stage's inputs follow its script setting, and the D0 top reads the frozen die and pins from C0's database. A0's, B0's and C0's seven final DEFs came out byte for byte as before after each change ([runs/22](runs/22_d0_spares.rst)).
