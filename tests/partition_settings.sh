@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 # Settings that the partitions' stamps would record, from a dry run of the top
 stamps() {
-  make -n --no-print-directory LEVEL=pme_top "$@" partition-views partition-gds 2>&1 | grep "^{ echo '"
+  make -n --no-print-directory LEVEL=pme_top "$@" partition-views partition-gds 2>&1 | grep -o "{ echo '.*"
 }
 
 echo "partition_settings: dry run of the top as it stands"
