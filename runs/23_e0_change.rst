@@ -129,7 +129,27 @@ Hold is +6.0 ps, the worst data transition 112.8 ps at a spare buffer, and the t
 The ir and drc items are open on the ``tool:`` rows, with 3,416 M4.W.3 markers, and the bench, coverage (99.71% lines, 99.66% branches) and mutation checks pass on E0's RTL.
 The whole report is in ``runs/signoff/pme_top_e0.txt``.
 
+Own checks
+----------
+
+``make REV=e0 layout-checks`` passed 15 of 16 steps on this layout:
+
+.. code-block:: text
+
+   layout_checks_e0: scan-order passed in 6 s
+   layout_checks_e0: spare-inventory passed in 18 s
+   layout_checks_e0: partition-budgets passed in 3 s
+   layout_checks_e0: flat-timing FAILED in 47 s
+   15 passed, 1 failed
+
+   scan_order: PASS, 24 chains in the reference's order, 0 flops added at chain ends
+   flat_timing: func SS setup -26.9 ps, hold 6.5 ps
+   flat_timing: func FF setup 203.8 ps, hold -0.6 ps
+
+Every E0 chain has D0's order, with the lock scanned in place of its spare flop.
+Flat timing fails on the same crossing as the sign-off, and on D0's hold miss of 0.6 ps into ``u_ingress.packet_count[21]``.
+
 Not run
 -------
 
-E0's own checks (``make REV=e0 layout-checks``) and its hand-off views were not run on this layout, since it is not signed off.
+E0's hand-off views were not written, since E0 is not signed off.

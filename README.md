@@ -65,7 +65,7 @@ Closed in every revision:
 - The result partition routes with 10% of its tracks kept back, where D0 had 8%, after two changes at the congestion's cause: two macro pitches between the register file rows and the read band's cap from 40 um below the upper rule tables ([runs/22](runs/22_d0_spares.rst)).
 - The three D0 copies of shared scripts are gone: the shared scripts take D0's settings as parameters with A0's values as defaults, every stage's inputs follow its script setting, and the D0 top reads the frozen die and pins from C0's database. A0's, B0's and C0's seven final DEFs came out byte for byte as before after each change ([runs/22](runs/22_d0_spares.rst)).
 - E0's function: `TABLE_LOCK` in *Chinhoyi-PME ports and registers*, the RTL patch, and the bench and model patches, whose tests run in four of the twelve runs and pass on E0's RTL with 99.7% line and branch coverage, in CI. E0's stage maps the lock onto spare cells in metal alone (`make e0-layout`, E1, E2, E6), and stops on too short a reach (`make e0-fit-selftest`).
-- The project's own checks after sign-off (`make layout-checks`, `REV=b0`, `REV=c0`, `REV=d0`, `REV=e0`): four-state simulation, a scan shift through all 24 chains, the chain order of C0 against B0 and of E0 against D0, utilization and scan targets, SLVT and hold buffer shares, clock insertion delay, flat timing, the flat IR drop of the whole slice split between the top's grid and each partition, SRAM power for IR, the nested SRAM pins under the top's M4.W.3 markers, and on D0 and E0 the spare inventory and the partitions' input budgets against the top. Each check is also run on a damaged input and seen to fail. In run 21, 22 of 22 passed on A0, 12 of 12 on B0 and 15 of 15 on C0, and in run 22, 15 of 16 on D0, where flat timing misses (below).
+- The project's own checks after sign-off (`make layout-checks`, `REV=b0`, `REV=c0`, `REV=d0`, `REV=e0`): four-state simulation, a scan shift through all 24 chains, the chain order of C0 against B0 and of E0 against D0, utilization and scan targets, SLVT and hold buffer shares, clock insertion delay, flat timing, the flat IR drop of the whole slice split between the top's grid and each partition, SRAM power for IR, the nested SRAM pins under the top's M4.W.3 markers, and on D0 and E0 the spare inventory and the partitions' input budgets against the top. Each check is also run on a damaged input and seen to fail. In run 21, 22 of 22 passed on A0, 12 of 12 on B0 and 15 of 15 on C0, in run 22, 15 of 16 on D0, and in run 23, 15 of 16 on E0, where flat timing misses (below).
 - The hand-off views of every revision (`make views`) and the integration guide ([doc/integration.rst](doc/integration.rst)).
 - The bank's synthesis warnings about `u_window.tag_prefix[7]` (an entry that no index selects), explained in [tools/synthesis_findings.rst](tools/synthesis_findings.rst) and proved harmless by `make mutant-proofs`.
 
@@ -74,7 +74,7 @@ Open:
 - The top's ir items, in every revision (`tool:` in `signoff/pending`): the top's static IR check attaches each partition's whole power to one node, at `u_result`, and reads 3.82% on VDD and 4.30% on VSS in A0 to C0 and 1.75% and 1.93% in D0, against 1.2%. `make flat-ir` stands in, with every partition's cells, macros and grid in place: in A0 to C0 the whole slice drops 1.40% on each rail against 2% and the top's grid 1.16% and 1.17% to `u_result`'s pins against 1.2%, and in D0 0.64% on VDD and 0.59% on VSS and 0.24% on VDD and 0.23% on VSS to `u_result`'s pins ([runs/17](runs/17_closure_rebuild.rst) quotes the lines).
 - The top's drc item `rule/M4.W.3`, in every revision (`tool:` in `signoff/pending`): the top's DRC draws the SRAMs nested in the partitions' GDS without their LEF pins, so the partitions' M4 via landings on the SRAM supply rails stand alone. Run 21 found 2,836 markers in A0 to C0 and 3,312 in D0. `make nested-pins` stands in and shows every marker on such a rail, and the partitions' own runs, which add the pins, pass drc.
 - The sign-off's drc checks a sample of each die's 10 um windows, not the whole die. Further draws (`--seed`) beside run 21 brought the windows checked at least once to 108 of 182 for B0's bank and 105 for its result partition (ten draws), 682 of 1,160 for the C0 top (seven draws), 576 and 574 for the A0 and B0 tops (five draws), and 90 and 80 of 182 for D0's bank and result partition (four draws), so the rest have never been checked by the kit's deck, and no judged marker outside the top's M4.W.3 class was found in them ([runs/21](runs/21_d0_release.rst)).
-- E0 is not signed off. Its change on the D0 top uses 54 spare cells and changes 100 nets in metal alone, with no router marker and every changed net at or under 115.1 ps, but the lock's read decode loads `u_axi.xfer_addr[14]`, whose path into `u_bridge` then misses setup at SS by 47.7 ps on the flow's wires (E7's crossing). E0's sign-off (run 23) gives SIGNOFF FAIL on slack, -26.8 ps at SS over 5 endpoints, with ir and drc open on the `tool:` rows and every other check passing, the frozen check and equivalence with E0's resynthesized top among them ([runs/23](runs/23_e0_change.rst)). Its own checks and hand-off views were not run. A fix reads such a register through a spare buffer placed beside it.
+- E0 is not signed off. Its change on the D0 top uses 54 spare cells and changes 100 nets in metal alone, with no router marker and every changed net at or under 115.1 ps, but the lock's read decode loads `u_axi.xfer_addr[14]`, whose path into `u_bridge` then misses setup at SS by 47.7 ps on the flow's wires (E7's crossing). E0's sign-off (run 23) gives SIGNOFF FAIL on slack, -26.8 ps at SS over 5 endpoints, with ir and drc open on the `tool:` rows and every other check passing, the frozen check and equivalence with E0's resynthesized top among them ([runs/23](runs/23_e0_change.rst)). Its own checks pass 15 of 16, every chain in D0's order among them, and flat timing fails on the same crossing; its hand-off views were not written. A fix reads such a register through a spare buffer placed beside it.
 - D0's flat timing across the levels (`make REV=d0 flat-timing`, an own check) misses by 2.0 ps of setup at SS on `vd_data[70]` out of the result partition and by 0.5 ps of hold at FF into `u_ingress.packet_count[21]`, where the top's sign-off, through the partitions' views, gives +12.8 ps and +6.3 ps. The partitions kept under 11 ps of margin for the difference.
 - `make partition-budgets` on A0, B0 and C0 as built puts two groups over their budgets in each: `u_bank0`'s broadcast and register bus at 615.0 ps against 550, and `vd_ready` at 519.2 ps against 500. Their sign-off passes those paths through the partitions' views, and their layouts may not change ([runs/22](runs/22_d0_spares.rst)).
 - Release 1.3 has not been rebuilt whole from a clean checkout, and the further drc draws that the review asked for on D0 with spares and on E0 were not run.
