@@ -314,6 +314,22 @@ Flat timing misses by 2.0 ps of setup on ``u_result/u_fifo.vd_data[70]`` to the 
 The partitions kept 10.8 ps (bank) and 43.5 ps (result) of setup and 6.4 ps and 10.0 ps of hold, less than the 4 to 15 ps by which flat timing reads worse, and that is open.
 The flat IR drop is within every share: the top's grid takes 0.23% to ``u_result``'s pins against 1.2%, and no partition's own grid more than 0.46% against 0.8%.
 
+DRC windows
+-----------
+
+One further draw (``--seed 11``) ran on each D0 partition with spares, beside CI, and ``runs/drc_windows.py`` counts the windows that the draws of runs 22 and 23 checked:
+
+.. code-block:: text
+
+   | Layout | Draws | Windows per draw | Windows checked at least once | Never checked | Judged markers |
+   |---|---|---|---|---|---|
+   | pme_bank_d0 | release, 11 | 37 of 182 | 58 of 182 | 124 | none |
+   | pme_result_d0 | release, 11 | 37 of 182 | 57 of 182 | 125 | none |
+   | pme_top_d0 | release | 232 of 1160 | 232 of 1160 | 928 | M4.W.3 in 1 of 1 |
+   | pme_top_e0 | release | 232 of 1160 | 232 of 1160 | 928 | M4.W.3 in 1 of 1 |
+
+Here "release" is the draw of each level's sign-off run in runs 22 and 23. No judged marker outside the top's known M4.W.3 class was found, and most windows of the new layouts have not been checked.
+
 Not run
 -------
 

@@ -77,7 +77,7 @@ Open:
 - E0 is not signed off. Its change on the D0 top uses 54 spare cells and changes 100 nets in metal alone, with no router marker and every changed net at or under 115.1 ps, but the lock's read decode loads `u_axi.xfer_addr[14]`, whose path into `u_bridge` then misses setup at SS by 47.7 ps on the flow's wires (E7's crossing). E0's sign-off (run 23) gives SIGNOFF FAIL on slack, -26.8 ps at SS over 5 endpoints, with ir and drc open on the `tool:` rows and every other check passing, the frozen check and equivalence with E0's resynthesized top among them ([runs/23](runs/23_e0_change.rst)). Its own checks pass 15 of 16, every chain in D0's order among them, and flat timing fails on the same crossing; its hand-off views were not written. A fix reads such a register through a spare buffer placed beside it.
 - D0's flat timing across the levels (`make REV=d0 flat-timing`, an own check) misses by 2.0 ps of setup at SS on `vd_data[70]` out of the result partition and by 0.5 ps of hold at FF into `u_ingress.packet_count[21]`, where the top's sign-off, through the partitions' views, gives +12.8 ps and +6.3 ps. The partitions kept under 11 ps of margin for the difference.
 - `make partition-budgets` on A0, B0 and C0 as built puts two groups over their budgets in each: `u_bank0`'s broadcast and register bus at 615.0 ps against 550, and `vd_ready` at 519.2 ps against 500. Their sign-off passes those paths through the partitions' views, and their layouts may not change ([runs/22](runs/22_d0_spares.rst)).
-- Release 1.3 has not been rebuilt whole from a clean checkout, and the further drc draws that the review asked for on D0 with spares and on E0 were not run.
+- Release 1.3 has not been rebuilt whole from a clean checkout. On D0 with spares, the sign-off draw and one further draw have checked 58 of the bank's 182 windows and 57 of the result partition's, and only the sign-off draws have run on the D0 and E0 tops (232 of 1,160 windows each), with no judged marker outside the top's M4.W.3 class ([runs/22](runs/22_d0_spares.rst)).
 - R20 of the third design review (the result partition's verdict and scan pins are not held to the logic column), in every revision: held there in A0, global routing overflowed by 3 tracks, and D0 keeps A0's pin placement (D5).
 - The B0 and C0 sign-off configurations can't restate B0's 10 ps and 120 ps, since the locked limits already set A0's values; B0's constraints carry them, and the slack and electrical checks time those. D0's locked limits state them.
 - Weaknesses: the partitions' `.latency` files give the clock insertion delay with an ideal edge at the clock pin, about 11 ps below sign-off's figure, because the views are written without the driving cells. The hand-off SDC of the A0 and B0 bank fixes its port budgets to the register that the layout tool's timer found, so read back in OpenSTA the bank's setup is +21.3 ps where sign-off gives +30.1 ps; D0's is written against sign-off's register. The A0 to C0 levels route globally on a 15% cut and D0's result partition on 10%, and detailed routing clears each with no marker. D0's placed timing was met at the first placement, so no threshold voltage or RTL change for timing was needed, and `make flat-ir` was run on the routed D0 levels, not before the first route. The sign-off's mutation check still lists the proved mutants as survivors. Three proofs rest on an environment that the top gives but that is assumed (`done_reset`, `aligned_request`, `store_full`). The D0 top's `vd_ready` reaches the result partition at 525.5 ps, 4.5 ps inside its derived budget, since the spares lengthened the top's own path from 64.5 to 75.5 ps. The D0 top's hold buffers take 7.47% of its cell area against under 8%. The write that crosses a core reset in flight is carried out with the next write's data in D0's RTL (a probe in E0's development, not a bench test), which contradicts the reset table's "carried out after the core reset ends"; E0 keeps it.
