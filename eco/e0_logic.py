@@ -90,18 +90,6 @@ class Bdd:
             stack.append(self.high[node])
         return found
 
-    def size(self, f):
-        seen = set()
-        stack = [f]
-        while stack:
-            node = stack.pop()
-            if node < 2 or node in seen:
-                continue
-            seen.add(node)
-            stack.append(self.low[node])
-            stack.append(self.high[node])
-        return len(seen)
-
 
 # Liberty function expressions
 TOKEN = re.compile(r"\s*(?:([A-Za-z_][A-Za-z0-9_\[\]]*)|([01])|(.))")
