@@ -38,9 +38,6 @@ REV_FOLDERS = $(foreach level,$(LEVELS),$(level) $(call level_folder,$(level),$(
 rev_levels = $(if $(call top_only,$(1)),pme_top,$(LEVELS))
 part_rev = $(or $(call top_only,$(1)),$(1))
 
-# A comma for make's functions
-, := ,
-
 # Kit
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
@@ -381,7 +378,7 @@ picture-script:
 # Four-state simulation: no control output unknown after reset, for C0, D0 and E0 on their patched copies
 FOUR_STATE_PATCHED = $(filter c0 d0 e0,$(REV))
 FOUR_STATE_SRC = $(if $(filter e0,$(REV)),$(E0_SRC),$(if $(filter d0,$(REV)),$(D0_SRC),$(C0_SRC)))
-FOUR_STATE_PATCHES = $(if $(filter e0,$(REV)),C0's$(,) D0's and E0's,$(if $(filter d0,$(REV)),C0's and D0's,C0's))
+FOUR_STATE_PATCHES = $(if $(filter e0,$(REV)),C0's to E0's,$(if $(filter d0,$(REV)),C0's and D0's,C0's))
 FOUR_STATE_RTL = $(if $(FOUR_STATE_PATCHED),$(FOUR_STATE_SRC)/rtl/*.v,$(sort $(wildcard rtl/*.v)))
 FOUR_STATE_FILES = $(FOUR_STATE_RTL) $(wildcard macros/*.v) checks/four_state_tb.sv
 
