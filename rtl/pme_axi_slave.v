@@ -40,7 +40,9 @@ module pme_axi_slave (
   reg        read_ready_q;
   reg        bvalid_q;
   reg        rvalid_q;
+  reg        write_first;
   reg [19:0] write_addr;
+  reg [31:0] write_data;
   reg [19:0] read_addr;
 
   // Port outputs
@@ -60,13 +62,16 @@ module pme_axi_slave (
   wire read_done = axi_rvalid & axi_rready;
 
   // Start an access once the bridge is idle; it may still be finishing one from before an AXI reset.
-  // A write goes first when a write and a read are both held.
+  // A write is accepted when the later of its address and data is taken. Held accesses start in
+  // the order of acceptance, and a write goes first when a write and a read are accepted together.
   wire idle = ~xfer_req & ~bvalid_q & ~rvalid_q & ~xfer_busy & ~xfer_ack;
   wire address_full = address_held | address_accept;
   wire data_full = data_held | data_accept;
   wire read_full = read_held | read_accept;
-  wire start_write = idle & address_held & data_held;
-  wire start_read = idle & read_held & ~(address_held & data_held);
+  wire write_held = address_held & data_held;
+  wire write_arrives = address_full & data_full & ~write_held;
+  wire start_write = idle & write_held & (write_first | ~read_held);
+  wire start_read = idle & read_held & ~(write_held & write_first);
 
   wire address_held_next = address_full & ~start_write;
   wire data_held_next = data_full & ~start_write;
@@ -95,10 +100,18 @@ module pme_axi_slave (
       xfer_req <= 1'b0;
       bvalid_q <= 1'b0;
       rvalid_q <= 1'b0;
+      write_first <= 1'b0;
     end else begin
       address_held <= address_held_next;
       data_held <= data_held_next;
       read_held <= read_held_next;
+
+      // The held write is older than the held read unless the read was held, and not
+      // started, when the write arrived; once that read starts, the write is the older.
+      if (write_arrives)
+        write_first <= ~(read_held & ~start_read);
+      else if (start_read)
+        write_first <= 1'b1;
 
       if (start_write | start_read)
         xfer_req <= 1'b1;
@@ -122,16 +135,19 @@ module pme_axi_slave (
     if (address_accept)
       write_addr <= axi_awaddr;
     if (data_accept)
-      xfer_wdata <= axi_wdata;
+      write_data <= axi_wdata;
     if (read_accept)
       read_addr <= axi_araddr;
   end
 
   // Access handed to the bridge
+  // Its address and write data stay until the next access starts, so that an access that a
+  // core reset cuts off is carried out again with its own data when the reset ends.
   always @(posedge clk) begin
     if (start_write) begin
       xfer_write <= 1'b1;
       xfer_addr <= write_addr;
+      xfer_wdata <= write_data;
     end else if (start_read) begin
       xfer_write <= 1'b0;
       xfer_addr <= read_addr;

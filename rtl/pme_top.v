@@ -57,7 +57,9 @@ module pme_top (
   wire axi_early_n;
   wire axi_reset_n;
 
-  pme_reset_sync u_core_reset (
+  // The core logic enters reset two core_clk cycles after the ports close, so that the
+  // AXI4-Lite readies, registered in axi_clk, are low before it does.
+  pme_reset_sync #(.HOLD(1)) u_core_reset (
     .clk         (core_clk),
     .rst_in_n    (core_rst_n),
     .rst_early_n (core_early_n),
@@ -79,7 +81,7 @@ module pme_top (
   wire verdict_early_n;
   wire verdict_reset_n;
 
-  pme_reset_sync u_verdict_reset (
+  pme_reset_sync #(.HOLD(1)) u_verdict_reset (
     .clk         (core_clk),
     .rst_in_n    (core_rst_n),
     .rst_early_n (verdict_early_n),
