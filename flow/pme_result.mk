@@ -54,7 +54,8 @@ CTS_GATE_SPAN = 40
 CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 CTS_BUFFERS = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # Clock pins must stay under 100 ps at SS and 60 ps at typical. Routed leaves
-# came out 1.7 times the aim (110 ps at SS for 64), so the aim is 40 ps.
+# came out 1.7 times the aim (110 ps at SS for 64), so an aim of 50 ps gives
+# about 85 ps at SS, and sign-off's clock check passes with it at every level.
 CTS_SINK_SLEW = 50
 # The macros' inputs need about 50 ps of hold, and hung on leaves near the
 # mean they took 4,500 hold buffers, 11.2% of the cell area, while several
