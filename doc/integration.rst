@@ -642,10 +642,19 @@ Resets
 ------
 
 Each clock has its own active-low reset, ``core_rst_n``, ``axi_rst_n`` and ``pb_rst_n``.
-Each is asserted and released inside the slice through two flops on its own clock, and a third flop behind them resets the logic, so you can assert and release them asynchronously, at any time and in any order.
+Each is asserted and released inside the slice through a synchronizer of two flops on its own clock, so you can assert and release them asynchronously, at any time and in any order.
 The clock must run while its reset is low, because the assertion also passes the synchronizer.
-The domain's ready and valid outputs go low from the second clock edge after the reset is asserted and stay low until the reset has been released through both flops, so no port accepts a transfer while the logic behind it is in reset.
-A transfer can complete in the first cycle after that, and the testbench checks that the first payload word and the first AXI4-Lite write and read are taken at the second clock edge after the release.
+Hold each reset low for at least two cycles of its own clock.
+``core_rst_n`` feeds one synchronizer beside its pin and one in the south strip, and ``pb_rst_n`` one in each edge strip, so a shorter pulse can be taken by one and missed by the other.
+
+The second flop closes the domain's ports, and the flops behind it reset the logic, so no port accepts a transfer at an edge at which the logic behind it is reset.
+Counted in edges of the reset's own clock from edge t, at which the first flop takes the asserted reset, and from edge r, at which it takes the released reset, the timing is as follows:
+
+* ``core_rst_n``: ``pl_ready`` and ``vd_valid`` go low after edge t+1, the core logic is reset at every ``core_clk`` edge from t+4 to r+3, and the first payload word is taken at edge r+4.
+* ``axi_rst_n``: the AXI4-Lite ready and valid outputs go low after edge t+1, the logic is reset at every ``axi_clk`` edge from t+3 to r+2, and the first access is taken at edge r+3.
+* ``pb_rst_n``: both pass-through stages are cleared at every ``pb_clk`` edge from t+3 to r+2, and the first ``pbi_data`` word is taken at edge r+3.
+
+The core logic enters reset one cycle later than the logic of the other domains, so that the AXI4-Lite readies, which are registered in ``axi_clk``, are low before it does.
 
 At power-up you assert all three resets with the clocks running, release them, and then program the tables before you set any prefix mask, because no reset clears the SRAMs (*Chinhoyi-PME ports and registers*, section Programming).
 
@@ -655,11 +664,11 @@ At power-up you assert all three resets with the clocks running, release them, a
    * - Reset alone
      - What you see at the ports
    * - ``core_rst_n``
-     - ``pl_ready`` and ``vd_valid`` go low. Packets in flight and verdicts in the FIFO are dropped without a verdict. The sequence number, ``PACKETS``, ``VERDICTS`` and ``STATUS`` start again from 0, and the prefix masks are cleared, which turns every prefix off. SRAM contents (suffix entries, rules and counters) are kept. The AXI4-Lite ready outputs go low at the latest one ``axi_clk`` cycle after the core reset's first stage, and an access accepted before is carried out and answered after the core reset ends
+     - Packets in flight and verdicts in the FIFO are dropped without a verdict. The sequence number, ``PACKETS``, ``VERDICTS`` and ``STATUS`` start again from 0, and the prefix masks are cleared, which turns every prefix off. SRAM contents (suffix entries, rules and counters) are kept. The AXI4-Lite ready outputs are low after the first ``axi_clk`` edge at or after ``core_clk`` edge t+2, so at the latest after edge t+3, and the port takes its first access at the second ``axi_clk`` edge after the core logic is released (after edge r+3). An access accepted before and not yet answered either completes before the core logic is reset, which then clears what the reset clears, or is carried out after the core reset ends. It returns its response in either case, possibly while the core reset is still in effect
    * - ``axi_rst_n``
-     - The AXI4-Lite ready and valid outputs go low, and the response of an access in flight is lost, while the access itself may still take effect. Payload and verdicts go on undisturbed
+     - The response of an access in flight is lost, while the access itself may still take effect. Payload and verdicts go on undisturbed
    * - ``pb_rst_n``
-     - Both pass-through stages are cleared, so ``pbo_data`` reads zero from the third ``pb_clk`` edge after the reset is seen until new data has passed through. Nothing else changes
+     - ``pbo_data`` reads zero after edge t+3 until new data has passed through. Nothing else changes
 
 Scan
 ----
@@ -803,7 +812,7 @@ Program E0 in this order:
 
 1. Load the suffix entries and rules, clear the counters, and write the prefix values and masks, as for D0.
 2. Write 1 to ``TABLE_LOCK`` and wait for its response. Every write accepted after that response that would change a prefix, a suffix entry or a rule gets SLVERR and changes nothing.
-3. After a core reset, which clears both the prefix masks and the lock, load the prefixes again and set the lock again. An AXI4-Lite reset clears the lock alone.
+3. After a core reset, which clears the prefix masks, read ``TABLE_LOCK`` first, and if it is set, clear it with an AXI4-Lite reset before you load the prefixes again. Then set the lock again. The core reset clears the lock too, but a lock write accepted before the core reset ends may leave it set. An AXI4-Lite reset clears the lock and leaves the tables as they are.
 
 Everything else at the ports is as in D0: with the lock clear, E0 behaves as D0, and E0 has D0's outline, pins, partitions, clocks, budgets and scan chains.
 The lock is a spare flop on ``axi_clk`` that already stood in the ``axi_clk`` chain, so the chain order is D0's and the lock is scanned in place.

@@ -116,18 +116,19 @@ Payload input
 -------------
 
 A packet is a sequence of accepted words from one with ``pl_sop`` to one with ``pl_eop``; a one-word packet has both.
-Every packet carries at least one byte.
+Every packet carries 1 to 65,536 bytes.
 The bytes of a word are numbered 0 to 3 from bits 31:24 down to bits 7:0, and a packet's byte offset counts from 0 at byte 0 of its first word.
 Bytes past ``pl_bytes`` in the last word are ignored.
 ``pl_data``, ``pl_sop``, ``pl_eop``, ``pl_bytes`` and ``pl_class`` must be stable while ``pl_valid`` is high and ``pl_ready`` is low.
-The slice numbers the packets it accepts from 0 after a core reset, modulo 65,536; this is the verdict's sequence number.
+A packet counts as accepted when its first word is accepted, for ``PACKETS``, for its sequence number and for the verdict FIFO's count of packets without a verdict.
+The slice numbers the packets it accepts from 0 after a core reset, modulo 65,536, and this number is the verdict's sequence number.
 
 ``pl_ready`` goes low for the following reasons only:
 
-* the core reset is asserted, or has not yet been released by both synchronizer stages;
+* the core reset closes the port (see `Resets`_);
 * between packets (before the first word of a packet), while both history lanes of the banks are busy (see `Throughput`_);
 * between packets, while the result partition signals that the verdict FIFO cannot take another packet;
-* for one cycle when an AXI-Lite access has waited 16 ``core_clk`` cycles for a table port (see `Tables under traffic`_).
+* for one cycle when an AXI4-Lite access has waited 16 ``core_clk`` cycles for a table SRAM or a counter (see `Tables under traffic`_).
 
 Signature matching
 ------------------
@@ -162,6 +163,7 @@ Verdict
 -------
 
 One verdict leaves for every accepted packet, in the order of the packets.
+``vd_valid`` and ``vd_data`` hold until the verdict is taken or a core reset drops it.
 
 .. list-table::
    :header-rows: 1
@@ -196,6 +198,7 @@ Latency and throughput
 
 Latency is counted in ``core_clk`` cycles from the edge that accepts a packet's last word at ``pl_`` to the edge that transfers its verdict at ``vd_``.
 With ``vd_ready`` high it is at most 17 cycles, plus one for every cycle held for an AXI-Lite access (see `Tables under traffic`_) within the 8 cycles that follow the packet's last word, and never more than 20. A held cycle later than that adds nothing.
+Verdicts are assembled on the same schedule whatever ``vd_ready`` does, and only their transfer at ``vd_`` waits for it.
 
 .. _Throughput:
 
@@ -211,9 +214,9 @@ AXI4-Lite port
 --------------
 
 The port is an AXI4-Lite slave on ``axi_clk`` with a 20-bit byte address and 32-bit data.
-It serves one access at a time.
-A write is accepted when its address and data are both valid, in one cycle; ``axi_wstrb`` is ignored and every write writes all 32 bits.
-When a write and a read arrive together, the write is served first.
+The address and data of a write are taken independently, and the write counts as accepted, for its order, its 40-cycle bound and the E0 lock, when the later of the two is taken.
+``axi_wstrb`` is ignored, and every write writes all 32 bits.
+The port serves one access at a time, in the order in which the accesses were accepted, and of a write and a read accepted in the same cycle the write is served first.
 In A0 and B0 every response is OKAY.
 Addresses must be word aligned; in A0 and B0 an access with address bits 1:0 not zero has an undefined result. Aligned addresses that no register uses read as zero, and writes to them are dropped.
 Revision C0 answers some accesses with an error, as the table below gives.
@@ -241,7 +244,7 @@ Revision C0 answers some accesses with an error, as the table below gives.
      - out, in, out, out
      - Read data
 
-An access returns its response at most 40 ``axi_clk`` cycles after its address is accepted, whatever the traffic.
+An access returns its response at most 40 ``axi_clk`` cycles after it is accepted, whatever the traffic, not counting the cycles in which an earlier response of the port waits for ``axi_bready`` or ``axi_rready``.
 
 .. list-table:: Responses of revision C0
    :header-rows: 1
@@ -265,7 +268,7 @@ Revision D0 answers as C0.
 
 Revision E0 adds the table write lock ``TABLE_LOCK`` (see the top registers).
 While the lock is set, a write that would change a prefix, a suffix entry or a rule is refused, and every other access is answered as in C0.
-The blocked writes are the aligned writes to ``PREFIX_VALUE`` and ``PREFIX_MASK`` (bank offsets 0x0000 to 0x07FF), to ``SUFFIX_WRITE`` (bank offset 0x0840) and to ``RULE_WRITE`` (0x40010).
+The blocked writes are the aligned writes to bank offsets 0x0000 to 0x07FF, which hold ``PREFIX_VALUE`` and ``PREFIX_MASK``, to ``SUFFIX_WRITE`` (bank offset 0x0840) and to ``RULE_WRITE`` (0x40010).
 
 .. list-table:: Responses of revision E0, in order of precedence
    :header-rows: 1
@@ -497,7 +500,9 @@ To withdraw a suffix entry or a rule under traffic, write it with ``valid`` clea
 
 In E0, set ``TABLE_LOCK`` once every table is loaded.
 From then on no prefix, suffix entry or rule can be changed until a reset, while every table, counter and status register stays readable and the counters can still be cleared.
-After a core reset you must load the prefixes again, which the lock allows, because the core reset clears both the prefix masks and the lock, and then set the lock again.
+A core reset clears the prefix masks, so you must load the prefixes again after it.
+Read ``TABLE_LOCK`` first, and if it is set, clear it with an AXI4-Lite reset before you load the prefixes again.
+Then set the lock again.
 
 Tables under traffic
 --------------------
@@ -520,7 +525,7 @@ The outcome wherever two requests meet on one resource is as follows.
    * - Prefix mask write and words in flight
      - The same as a table write, and in addition every match of that prefix that has not yet read its suffix entry is dropped before the write response. A suffix entry written after the response is never read for a match that the old mask allowed
    * - Counter clear or read and increments of that counter
-     - The access takes one slot of the counter's read-modify-write pipeline, in the same way as an increment, and forwarding orders them. Increments before that slot are included in the value read or cleared, later ones are not. Reading ``COUNT_LO`` returns and captures all 64 bits at that slot, so a carry between the halves is never seen
+     - The access waits for a cycle without a hit of its bank. After 16 ``core_clk`` cycles of waiting, the same one-cycle hold applies as for a table SRAM. The access takes one slot of the counter's read-modify-write pipeline, in the same way as an increment, and forwarding orders them. Increments before that slot are included in the value read or cleared, later ones are not. Reading ``COUNT_LO`` returns and captures all 64 bits at that slot, so a carry between the halves is never seen
    * - ``SNAPSHOT`` write and new verdicts
      - The copy is of the last verdict assembled before the write takes effect. Its ``seq`` says which packet it is, and the 16 entries always come from that one packet
    * - Verdict FIFO full
@@ -531,9 +536,39 @@ The outcome wherever two requests meet on one resource is as follows.
 Resets
 ------
 
-Each clock domain has its own reset, which is asserted and released through a synchronizer of two flip-flops on its clock and one more flip-flop behind it.
-The synchronizer's output takes the domain's ready and valid outputs low, and the flip-flop behind it resets the domain's logic.
-The outputs stay low until both have been released, so no port accepts a transfer while the logic behind it is in reset, and a transfer can complete in the first cycle after that.
+Each clock domain has its own reset, which passes a synchronizer of two flip-flops on the domain's clock.
+The second flip-flop closes the domain's ports, and the flip-flops behind it reset the domain's logic, so the logic enters reset after the ports have closed and leaves it as they open.
+No port accepts a transfer at an edge at which the logic behind it is reset.
+The table counts the edges of each reset's own clock from edge t, at which the first flip-flop takes the asserted reset, and from edge r, at which it takes the released reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 26 20 26
+
+   * - Reset
+     - Clock
+     - Ports closed
+     - Logic reset
+     - First transfer after the release
+   * - ``core_rst_n``
+     - ``core_clk``
+     - ``pl_ready`` and ``vd_valid`` low after edge t+1
+     - At every edge from t+4 to r+3
+     - Payload word at edge r+4
+   * - ``axi_rst_n``
+     - ``axi_clk``
+     - AXI4-Lite ready and valid outputs low after edge t+1
+     - At every edge from t+3 to r+2
+     - Access at edge r+3
+   * - ``pb_rst_n``
+     - ``pb_clk``
+     - No handshake
+     - At every edge from t+3 to r+2
+     - ``pbi_data`` taken at edge r+3
+
+Hold each reset low for at least two cycles of its own clock.
+``core_rst_n`` feeds two synchronizers, one beside its pin and one in the south strip for the verdict port, and ``pb_rst_n`` one beside each pass-through stage, so a shorter pulse can be taken by one and missed by the other.
+Each synchronizer has its own edges t and r, and the two of one reset can differ by one edge.
 
 .. list-table::
    :header-rows: 1
@@ -542,11 +577,11 @@ The outputs stay low until both have been released, so no port accepts a transfe
    * - Reset
      - Effect
    * - ``core_rst_n``
-     - ``pl_ready`` and ``vd_valid`` go low. The packets in flight and the verdicts in the FIFO are dropped, and no verdict is sent for them. Prefix masks are cleared. The packet sequence number, ``PACKETS``, ``VERDICTS`` and ``STATUS`` start again from 0. The hit list snapshot reads as zero. SRAM contents, so also counters and rules, are kept, and so are ``SUFFIX_DATA``, ``RULE_DATA`` and the ``COUNT_HI`` capture. In E0, ``TABLE_LOCK`` is cleared while the core reset is in effect, so that the prefixes can be loaded again. The AXI-Lite ready outputs go low at the latest one ``axi_clk`` cycle after the core reset's first stage and stay low until the core reset ends. An access that was accepted before is carried out after the core reset ends, and then returns its response
+     - The packets in flight and the verdicts in the FIFO are dropped, and no verdict is sent for them. Prefix masks are cleared. The packet sequence number, ``PACKETS``, ``VERDICTS`` and ``STATUS`` start again from 0. The hit list snapshot reads as zero. SRAM contents, so also counters and rules, are kept, and so are ``SUFFIX_DATA``, ``RULE_DATA`` and the ``COUNT_HI`` capture. The AXI4-Lite ready outputs, registered in ``axi_clk``, are low after the first ``axi_clk`` edge at or after ``core_clk`` edge t+2, so at the latest after edge t+3, and the port takes its first access at the second ``axi_clk`` edge after the core logic is released (after edge r+3). An access accepted before and not yet answered either completes before the core logic is reset, which then clears what the reset clears, or is carried out after the core reset ends. It returns its response in either case, possibly while the core reset is still in effect. In E0, ``TABLE_LOCK`` is cleared while the core reset is in effect, and a ``TABLE_LOCK`` write accepted before the core reset ends may leave the lock set or clear
    * - ``axi_rst_n``
-     - The AXI-Lite ready and valid outputs go low, and the response of an access in flight is lost. The access itself may still take effect. An access accepted after the reset is started only once that access has ended, so it always returns its own data. Payload traffic and verdicts continue undisturbed. In E0, ``TABLE_LOCK`` is cleared
+     - The response of an access in flight is lost, while the access itself may still take effect. An access accepted after the reset is started only once that access has ended, so it always returns its own data. Payload traffic and verdicts continue undisturbed. In E0, ``TABLE_LOCK`` is cleared
    * - ``pb_rst_n``
-     - Both pass-through stages are cleared, so ``pbo_data`` reads zero from the third ``pb_clk`` edge after the reset is seen until new data has passed through
+     - Both pass-through stages are cleared, so ``pbo_data`` reads zero after edge t+3 until new data has passed through
 
 Pass-through bus
 ----------------
