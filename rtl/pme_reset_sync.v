@@ -16,8 +16,9 @@ module pme_reset_sync #(
 
   // Synchronize in two flops, then hold the logic in reset one cycle longer,
   // or 1 + HOLD cycles. The ports are gated from the second flop, the
-  // synchronizer's output, since the first may be metastable; the logic then
-  // enters reset after the ports close and leaves it when they open.
+  // synchronizer's output, since the first may be metastable, and from every
+  // later one, so that they stay closed from the second flop's fall until the
+  // logic leaves reset, even after a pulse that only one edge takes.
   integer i;
   always @(posedge clk) begin
     stage1_n <= rst_in_n;
@@ -27,7 +28,7 @@ module pme_reset_sync #(
       stage3_n[i] <= stage3_n[i - 1];
   end
 
-  assign rst_early_n = stage2_n;
+  assign rst_early_n = stage2_n & (&stage3_n);
   assign rst_n = stage3_n[HOLD];
 
 endmodule
