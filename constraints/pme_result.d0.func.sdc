@@ -23,15 +23,19 @@ set outside [at_mean_arrival core_clk]
 # Each side keeps A0's share of the shorter period. Events come from the banks'
 # output registers, and the partition keeps 431.7 to its input registers. The
 # packet descriptor and the register bus leave one top register each in the
-# north strip, so the top keeps 500 and the partition 381.7. Verdict, rs_hold
-# and read data leave partition registers with 431.7 to the pins.
+# north strip, so the top keeps 500 and the partition 381.7. Read data leave
+# partition registers with 431.7 to the pins.
 set_input_delay {*}$outside -max 450 [get_ports ev*]
 set_input_delay {*}$outside -min 0 [get_ports ev*]
 set_input_delay {*}$outside -max 500 [get_ports {pk_* rb_req rb_write rb_addr* rb_wdata*}]
 set_input_delay {*}$outside -min 0 [get_ports {pk_* rb_req rb_write rb_addr* rb_wdata*}]
 set_output_delay {*}$outside -max 450 [get_ports {rb_rdata* rb_ack}]
 set_output_delay {*}$outside -min 0 [get_ports {rb_rdata* rb_ack}]
-set_output_delay {*}$outside -max 450 [get_ports {vd_valid vd_data* rs_hold}]
+# The verdict leaves the slice 450 ps before the clock, after the top's port buffers,
+# wire and the verdict port's reset gate, which took 54.5 ps in the routed A0 top of
+# run 24, so the partition delivers it 25.5 ps earlier than that, at 530. The margin
+# allows for the spares, which lengthened the top's own vd_ready path by 11 ps in D0.
+set_output_delay {*}$outside -max 530 [get_ports {vd_valid vd_data* rs_hold}]
 set_output_delay {*}$outside -min 0 [get_ports {vd_valid vd_data* rs_hold}]
 # vd_ready reaches the slice 450 ps after the clock and then crosses the top's
 # port buffer and the verdict port's reset gate, which took 64.5 ps in run 21's
