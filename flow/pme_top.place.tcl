@@ -42,6 +42,49 @@ foreach inst [$block getInsts] {
 }
 puts "place: [llength $pass_flops] pass-through flops put beside their pins"
 
+# Put each pass-through flop's input gate beside it, inward in its row
+# Left to the placer, the gates of the bits near a strip's ends gathered in the
+# die's corner, and their wires up the strip overflowed its vertical tracks.
+set gates 0
+foreach inst $pass_flops {
+  set stage [expr {[string match "u_pass_west.*" [$inst getName]] ? "west" : "east"}]
+  set driver NULL
+  foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || [[$driver getMaster] isSequential] || [$driver getPlacementStatus] eq "FIRM"} continue
+  lassign [$inst getLocation] x y
+  set row [expr {($y - $core_y0) / $row_height}]
+  set width [[$driver getMaster] getWidth]
+  if {![info exists inner($stage,$row)]} {
+    set inner($stage,$row) [expr {$stage eq "west" ? $core_x0 : $core_x1}]
+    foreach flop $pass_flops {
+      lassign [$flop getLocation] flop_x flop_y
+      if {$flop_y != $y || ![string match "u_pass_$stage.*" [$flop getName]]} continue
+      if {$stage eq "west"} {
+        set inner($stage,$row) [expr {max($inner($stage,$row), $flop_x + [[$flop getMaster] getWidth])}]
+      } else {
+        set inner($stage,$row) [expr {min($inner($stage,$row), $flop_x)}]
+      }
+    }
+  }
+  if {$stage eq "west"} {
+    set gate_x [expr {$inner($stage,$row) + 2 * $site_width}]
+    set inner($stage,$row) [expr {$gate_x + $width}]
+  } else {
+    set gate_x [expr {$inner($stage,$row) - 2 * $site_width - $width}]
+    set gate_x [expr {$core_x0 + (($gate_x - $core_x0) / $site_width) * $site_width}]
+    set inner($stage,$row) $gate_x
+  }
+  $driver setOrient [expr {$row % 2 ? "MX" : "R0"}]
+  $driver setLocation $gate_x $y
+  $driver setPlacementStatus FIRM
+  incr gates
+}
+puts "place: $gates pass-through input gates put beside their flops"
+
 # Repeat the pass-through bus in every channel
 # Each bit gets one strong buffer in each channel at the height of its pins,
 # kept as placed, so that the bus crosses the die in equal segments over the
