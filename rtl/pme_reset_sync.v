@@ -1,7 +1,7 @@
 // Reset synchronizer
 
 module pme_reset_sync #(
-  // Flops after the third, by which the logic's reset follows the ports' gate at both ends
+  // 1 to reset the logic one cycle after the ports close
   parameter integer HOLD = 0
 ) (
   input  wire clk,
@@ -10,25 +10,39 @@ module pme_reset_sync #(
   output wire rst_n
 );
 
-  reg          stage1_n;
-  reg          stage2_n;
-  reg [HOLD:0] stage3_n;
+  reg stage1_n;
+  reg stage2_n;
+  reg stage3_n;
 
-  // Synchronize in two flops, then hold the logic in reset one cycle longer,
-  // or 1 + HOLD cycles. The ports are gated from the second flop, the
-  // synchronizer's output, since the first may be metastable, and from every
-  // later one, so that they stay closed from the second flop's fall until the
-  // logic leaves reset, even after a pulse that only one edge takes.
-  integer i;
+  // Synchronize in two flops, then hold the logic in reset one cycle longer.
+  // The ports are gated from the second flop, the synchronizer's output, since
+  // the first may be metastable; the logic then leaves reset after the ports.
   always @(posedge clk) begin
     stage1_n <= rst_in_n;
     stage2_n <= stage1_n;
-    stage3_n[0] <= stage2_n;
-    for (i = 1; i <= HOLD; i = i + 1)
-      stage3_n[i] <= stage3_n[i - 1];
+    stage3_n <= stage2_n;
   end
 
-  assign rst_early_n = stage2_n & (&stage3_n);
-  assign rst_n = stage3_n[HOLD];
+  generate
+    if (HOLD) begin : g_hold
+      reg stage4_n;
+      reg stage5_n;
+
+      // Enter the logic's reset one cycle after the third flop falls, and leave it when
+      // the third flop rises, as without the hold. After a reset that the first flop
+      // took at one edge only, leave it one cycle after it entered instead, and keep
+      // the ports closed until then.
+      always @(posedge clk) begin
+        stage4_n <= stage3_n;
+        stage5_n <= stage4_n;
+      end
+
+      assign rst_n = stage4_n | (stage2_n & stage3_n & ~stage5_n);
+      assign rst_early_n = stage2_n & stage3_n & rst_n;
+    end else begin : g_plain
+      assign rst_n = stage3_n;
+      assign rst_early_n = stage2_n;
+    end
+  endgenerate
 
 endmodule

@@ -1437,11 +1437,11 @@ package pme_bench_pkg;
     // Check that the first word after a core reset is taken in the first cycle allowed
     task automatic check_first_word_after_core_reset();
       wait_core(6);
-      if (first_accept_after_release != core_release_edge + 3)
-        fail($sformatf("first word after the core reset taken at edge %0d after its release, expected 3",
+      if (first_accept_after_release != core_release_edge + 2)
+        fail($sformatf("first word after the core reset taken at edge %0d after its release, expected 2",
                        first_accept_after_release - core_release_edge));
       else
-        $display("[%0.1f ns] first word after the core reset taken 3 edges after release", $realtime);
+        $display("[%0.1f ns] first word after the core reset taken 2 edges after release", $realtime);
     endtask
 
     // ------------------------------------------------------------------

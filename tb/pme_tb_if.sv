@@ -69,7 +69,6 @@ interface pme_tb_if;
   longint core_cycle = 0;
   logic   core_sync0 = 1'b0;
   logic   core_sync1 = 1'b0;
-  logic   core_sync_hold = 1'b0;
   logic   core_sync2 = 1'b0;
   logic   core_sync2_before = 1'b0;
   longint axi_cycle = 0;
