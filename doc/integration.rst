@@ -650,7 +650,7 @@ Hold each reset low for at least two cycles of its own clock.
 The second flop closes the domain's ports, and the flops behind it reset the logic, so no port accepts a transfer at an edge at which the logic behind it is reset.
 Counted in edges of the reset's own clock from edge t, at which the first flop takes the asserted reset, and from edge r, at which it takes the released reset, the timing is as follows:
 
-* ``core_rst_n``: ``pl_ready`` and ``vd_valid`` go low after edge t+1, the core logic is reset at every ``core_clk`` edge from t+4 to r+3, and the first payload word is taken at edge r+4.
+* ``core_rst_n``: ``pl_ready`` and ``vd_valid`` go low after edge t+1, the core logic is reset at every ``core_clk`` edge from t+4 to r+2, and the first payload word is taken at edge r+3.
 * ``axi_rst_n``: the AXI4-Lite ready and valid outputs go low after edge t+1, the logic is reset at every ``axi_clk`` edge from t+3 to r+2, and the first access is taken at edge r+3.
 * ``pb_rst_n``: both pass-through stages are cleared at every ``pb_clk`` edge from t+3 to r+2, and the first ``pbi_data`` word is taken at edge r+3.
 
@@ -664,7 +664,7 @@ At power-up you assert all three resets with the clocks running, release them, a
    * - Reset alone
      - What you see at the ports
    * - ``core_rst_n``
-     - Packets in flight and verdicts in the FIFO are dropped without a verdict. The sequence number, ``PACKETS``, ``VERDICTS`` and ``STATUS`` start again from 0, and the prefix masks are cleared, which turns every prefix off. SRAM contents (suffix entries, rules and counters) are kept. The AXI4-Lite ready outputs are low after the first ``axi_clk`` edge at or after ``core_clk`` edge t+2, so at the latest after edge t+3, and the port takes its first access at the second ``axi_clk`` edge after the core logic is released (after edge r+3). An access accepted before and not yet answered either completes before the core logic is reset, which then clears what the reset clears, or is carried out after the core reset ends. It returns its response in either case, possibly while the core reset is still in effect
+     - Packets in flight and verdicts in the FIFO are dropped without a verdict. The sequence number, ``PACKETS``, ``VERDICTS`` and ``STATUS`` start again from 0, and the prefix masks are cleared, which turns every prefix off. SRAM contents (suffix entries, rules and counters) are kept. The AXI4-Lite ready outputs are low after the first ``axi_clk`` edge at or after ``core_clk`` edge t+2, so at the latest after edge t+3, and the port takes its first access at the second ``axi_clk`` edge after the core logic is released (after edge r+2). An access accepted before and not yet answered either completes before the core logic is reset, which then clears what the reset clears, or is carried out after the core reset ends. It returns its response in either case, possibly while the core reset is still in effect
    * - ``axi_rst_n``
      - The response of an access in flight is lost, while the access itself may still take effect. Payload and verdicts go on undisturbed
    * - ``pb_rst_n``

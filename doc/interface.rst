@@ -553,8 +553,8 @@ The table counts the edges of each reset's own clock from edge t, at which the f
    * - ``core_rst_n``
      - ``core_clk``
      - ``pl_ready`` and ``vd_valid`` low after edge t+1
-     - At every edge from t+4 to r+3
-     - Payload word at edge r+4
+     - At every edge from t+4 to r+2
+     - Payload word at edge r+3
    * - ``axi_rst_n``
      - ``axi_clk``
      - AXI4-Lite ready and valid outputs low after edge t+1
@@ -577,7 +577,7 @@ Each synchronizer has its own edges t and r, and the two of one reset can differ
    * - Reset
      - Effect
    * - ``core_rst_n``
-     - The packets in flight and the verdicts in the FIFO are dropped, and no verdict is sent for them. Prefix masks are cleared. The packet sequence number, ``PACKETS``, ``VERDICTS`` and ``STATUS`` start again from 0. The hit list snapshot reads as zero. SRAM contents, so also counters and rules, are kept, and so are ``SUFFIX_DATA``, ``RULE_DATA`` and the ``COUNT_HI`` capture. The AXI4-Lite ready outputs, registered in ``axi_clk``, are low after the first ``axi_clk`` edge at or after ``core_clk`` edge t+2, so at the latest after edge t+3, and the port takes its first access at the second ``axi_clk`` edge after the core logic is released (after edge r+3). An access accepted before and not yet answered either completes before the core logic is reset, which then clears what the reset clears, or is carried out after the core reset ends. It returns its response in either case, possibly while the core reset is still in effect. In E0, ``TABLE_LOCK`` is cleared while the core reset is in effect, and a ``TABLE_LOCK`` write accepted before the core reset ends may leave the lock set or clear
+     - The packets in flight and the verdicts in the FIFO are dropped, and no verdict is sent for them. Prefix masks are cleared. The packet sequence number, ``PACKETS``, ``VERDICTS`` and ``STATUS`` start again from 0. The hit list snapshot reads as zero. SRAM contents, so also counters and rules, are kept, and so are ``SUFFIX_DATA``, ``RULE_DATA`` and the ``COUNT_HI`` capture. The AXI4-Lite ready outputs, registered in ``axi_clk``, are low after the first ``axi_clk`` edge at or after ``core_clk`` edge t+2, so at the latest after edge t+3, and the port takes its first access at the second ``axi_clk`` edge after the core logic is released (after edge r+2). An access accepted before and not yet answered either completes before the core logic is reset, which then clears what the reset clears, or is carried out after the core reset ends. It returns its response in either case, possibly while the core reset is still in effect. In E0, ``TABLE_LOCK`` is cleared while the core reset is in effect, and a ``TABLE_LOCK`` write accepted before the core reset ends may leave the lock set or clear
    * - ``axi_rst_n``
      - The response of an access in flight is lost, while the access itself may still take effect. An access accepted after the reset is started only once that access has ended, so it always returns its own data. Payload traffic and verdicts continue undisturbed. In E0, ``TABLE_LOCK`` is cleared
    * - ``pb_rst_n``
