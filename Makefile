@@ -402,6 +402,46 @@ four-state-selftest:
 	  echo "four-state: the damaged copy did not get as far as the check"; tail -3 build/four_state/unreset.log; exit 1; \
 	fi
 
+# AXI4-Lite directed tests: writes across a core reset, the order of reads among writes, and the
+# readies around a core reset, on A0's RTL (B0's is the same) or on C0's, D0's or E0's patched copy
+AXI_TESTS_REV = $(if $(filter c0 d0 e0,$(REV)),$(REV),a0)
+AXI_TESTS_DESIGN = $(if $(filter a0,$(AXI_TESTS_REV)),design.json,designs/pme_top_$(AXI_TESTS_REV).json)
+AXI_TESTS_MODELS = $(wildcard macros/*.v)$(if $(filter d0 e0,$(REV)), $(wildcard d0/*.v))
+core_period = $(shell python3 -c 'import json, sys; print([c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "core_clk"][0])' $(1))
+AXI_TESTS_RUN = $(simulate) --timescale 1ns/1ps --top pme_axi_tb
+
+.PHONY: axi-tests axi-tests-selftest
+axi-tests:
+	$(if $(filter-out a0,$(AXI_TESTS_REV)),$(MAKE) $(REV)-sources)
+	mkdir -p build/axi_tests
+	@echo "axi-tests: $(AXI_TESTS_REV) sources of commit $$(git rev-parse --short HEAD 2>/dev/null) as $(AXI_TESTS_DESIGN) lists them"
+	$(AXI_TESTS_RUN) $(call design_files,$(AXI_TESTS_DESIGN)) $(AXI_TESTS_MODELS) tb/pme_axi_tb.sv \
+	  +revision=$(AXI_TESTS_REV) +period_ns=$(call core_period,$(AXI_TESTS_DESIGN)) | tee build/axi_tests/$(AXI_TESTS_REV).log
+	test "$$(tail -n 1 build/axi_tests/$(AXI_TESTS_REV).log)" = "AXI TESTS PASS"
+
+# The same on a copy of A0's RTL with the three faults that the tests were written for put back,
+# on which each test must fail for its own reason
+AXI_FAULTS = build/axi_tests/faults
+axi-tests-selftest:
+	rm -rf $(AXI_FAULTS) && mkdir -p $(AXI_FAULTS)
+	cp -r rtl $(AXI_FAULTS)/
+	patch -s -p1 -d $(AXI_FAULTS) < tests/cases/axi_faults.patch
+	$(AXI_TESTS_RUN) $(AXI_FAULTS)/rtl/*.v $(wildcard macros/*.v) tb/pme_axi_tb.sv \
+	  +revision=a0 +period_ns=$(call core_period,design.json) > $(AXI_FAULTS).log 2>&1 || true
+	if [ "$$(tail -n 1 $(AXI_FAULTS).log)" != "AXI TESTS FAIL" ]; then \
+	  echo "axi-tests: the faulty copy did not fail as a whole"; tail -5 $(AXI_FAULTS).log; exit 1; \
+	fi
+	status=0; \
+	for expected in "write_across_reset: .*the second write's data" "read_order: .*beyond 40" \
+	  "readies_in_reset: .*with the core logic in reset"; do \
+	  if line=$$(grep -m1 "^FAIL $$expected" $(AXI_FAULTS).log); then \
+	    echo "axi-tests: the faulty copy failed as expected: $$line"; \
+	  else \
+	    echo "axi-tests: the faulty copy did not fail with /$$expected/"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 # Scan shift simulation through every chain of a placed level
 SCAN_DIR = build/scan$(REV_SUFFIX)
 SCAN_STAGE ?= 6_detail_place
