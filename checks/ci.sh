@@ -32,6 +32,13 @@ step partition-settings make partition-settings
 step four-state make four-state
 step four-state-selftest make four-state-selftest
 
+# AXI4-Lite writes across a core reset, read order and readies in reset on every revision's sources,
+# and the tests themselves on a copy with the old faults put back
+for rev in a0 c0 d0 e0; do
+  step "axi-tests-$rev" make REV=$rev axi-tests
+done
+step axi-tests-selftest make axi-tests-selftest
+
 # Every level through detailed placement, with the stages' own checks
 step place make all
 
