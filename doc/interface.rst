@@ -244,7 +244,7 @@ Revision C0 answers some accesses with an error, as the table below gives.
      - out, in, out, out
      - Read data
 
-An access returns its response at most 40 ``axi_clk`` cycles after it is accepted, whatever the traffic, not counting the cycles in which an earlier response of the port waits for ``axi_bready`` or ``axi_rready``.
+An access returns its response at most 40 ``axi_clk`` cycles after it is accepted, whatever the traffic, not counting the cycles in which an earlier response of the port waits for ``axi_bready`` or ``axi_rready`` and those in which a core reset holds the access.
 
 .. list-table:: Responses of revision C0
    :header-rows: 1
