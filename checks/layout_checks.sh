@@ -68,8 +68,9 @@ step clock-targets make REV=$rev clock-targets
 [[ $rev = d0 || $rev = e0 ]] && step spare-inventory make REV=$rev spare-inventory
 [ "$rev" = d0 ] && step spare-inventory-selftest make spare-inventory-selftest
 
-# The partitions' input budgets against the routed D0 or E0 top
+# The partitions' port budgets against the routed D0 or E0 top, and the check on damaged budgets
 [[ $rev = d0 || $rev = e0 ]] && step partition-budgets make REV=$rev partition-budgets
+[ "$rev" = d0 ] && step partition-budgets-selftest make partition-budgets-selftest
 
 # Flat timing across the levels, and the check with the period halved
 step flat-timing make REV=$rev flat-timing

@@ -32,10 +32,12 @@ set_input_delay {*}$outside -min 0 [get_ports {pk_* rb_req rb_write rb_addr* rb_
 set_output_delay {*}$outside -max 450 [get_ports {rb_rdata* rb_ack}]
 set_output_delay {*}$outside -min 0 [get_ports {rb_rdata* rb_ack}]
 # The verdict leaves the slice 450 ps before the clock, after the top's port buffers,
-# wire and the verdict port's reset gate, which took 54.5 ps in the routed A0 top of
-# run 24, so the partition delivers it 25.5 ps earlier than that, at 530. The margin
-# allows for the spares, which lengthened the top's own vd_ready path by 11 ps in D0.
-set_output_delay {*}$outside -max 530 [get_ports {vd_valid vd_data* rs_hold}]
+# wire and the verdict port's reset gate, which took 38.3 ps in run 24's routed D0
+# top, so with vd_ready's margin its derived budget here is 505 ps. Closed against
+# 505 to 530 ps, the partition's global route was 1 to 9 tracks over in each of ten
+# layouts (run 24), so it keeps the slice's 450 ps, and the top's own path is not
+# budgeted.
+set_output_delay {*}$outside -max 450 [get_ports {vd_valid vd_data* rs_hold}]
 set_output_delay {*}$outside -min 0 [get_ports {vd_valid vd_data* rs_hold}]
 # vd_ready reaches the slice 450 ps after the clock and then crosses the top's
 # port buffer and the verdict port's reset gate, which took 64.5 ps in run 21's

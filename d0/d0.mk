@@ -46,9 +46,10 @@ d0-signoff:
 	signoff run signoff/pme_top_d0.toml $(D0_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pme_top_d0 || status=1; \
 	exit $$status
 
-# The partitions' input budgets against a routed top (REV=a0 to e0): the latest arrival at
-# each group of partition pins after the top's mean clock arrival, against the input delay of the
-# partition's SDC. C0's top keeps B0's partitions and constraints.
+# The partitions' port budgets against a routed top (REV=a0 to e0): the latest arrival at each
+# group of input pins after the top's mean clock arrival, and the time that the top needs after
+# each group of output pins, against the delays of the partition's SDC. C0's top keeps B0's
+# partitions and constraints.
 budget_sdcs = pme_bank constraints/pme_bank$(1).func.sdc pme_result constraints/pme_result$(1).func.sdc
 # B0's constraints take A0's budgets, and its partitions' views are their own.
 budget_b0 = BUILD=build/$(1) SDC_FUNC=constraints/pme_top.b0.func.sdc \
@@ -60,9 +61,26 @@ budget_args_c0 = $(call budget_b0,pme_top_c0)
 budget_args_d0 = REV=d0 PARTITION_SDCS="$(call budget_sdcs,.d0)"
 budget_args_e0 = REV=d0 BUILD=build/pme_top_e0 PARTITION_SDCS="$(call budget_sdcs,.d0)"
 
-.PHONY: partition-budgets
+.PHONY: partition-budgets partition-budgets-selftest
 partition-budgets:
 	$(MAKE) LEVEL=pme_top $(budget_args_$(REV)) FROM=final SCRIPT=checks/partition_budgets.tcl script
+
+# The same on D0 with vd_ready's budget cut to 400 ps and a budget on scan_en, which no
+# path reaches in functional mode, both of which must fail
+BUDGET_DAMAGED = build/checks/result_budget_damaged
+partition-budgets-selftest:
+	mkdir -p build/checks
+	sed 's/-max 530 \[get_ports vd_ready\]/-max 400 [get_ports vd_ready]/' constraints/pme_result.d0.func.sdc > $(BUDGET_DAMAGED).sdc
+	echo 'set_input_delay {*}$$outside -max 500 [get_ports scan_en]' >> $(BUDGET_DAMAGED).sdc
+	if $(MAKE) LEVEL=pme_top REV=d0 PARTITION_SDCS="pme_bank constraints/pme_bank.d0.func.sdc pme_result $(BUDGET_DAMAGED).sdc" \
+	  FROM=final SCRIPT=checks/partition_budgets.tcl script > $(BUDGET_DAMAGED).log 2>&1; then \
+	  echo "partition_budgets: the damaged budgets passed"; exit 1; \
+	elif grep -q "u_result vd_ready .* OVER" $(BUDGET_DAMAGED).log \
+	  && grep -q "u_result scan_en: no timed path" $(BUDGET_DAMAGED).log; then \
+	  echo "partition_budgets: the damaged budgets failed: $$(grep -m1 'vd_ready.*OVER' $(BUDGET_DAMAGED).log | sed 's/^partition_budgets: //'); $$(grep -m1 'no timed path' $(BUDGET_DAMAGED).log | sed 's/^partition_budgets: //')"; \
+	else \
+	  echo "partition_budgets: the damaged copy did not fail on both groups"; grep "partition_budgets" $(BUDGET_DAMAGED).log | tail -3; exit 1; \
+	fi
 
 # Spare cells of every level of a revision with spares (REV=d0 or e0): complete groups, the
 # partitions' share, one group within reach of every logic cell and four by the AXI4-Lite slave
