@@ -39,9 +39,10 @@ E0_PARTITION_GDS = $(foreach part,pme_bank pme_result,build/$(part)_d0/final.gds
 # drives. E0's 47 spare gates and buffers come from the five nearest groups, the
 # farthest 43 um away; 20 um takes in three groups, too few (make e0-fit-selftest).
 E0_REACH = 60
-# A changed net whose transition at SS passes the 120 ps limit on the flow's
-# extracted wires is named to the mapper of the next pass.
-E0_SLEW = 120
+# A changed net whose transition at SS passes 110 ps on the flow's extracted wires
+# is named to the mapper of the next pass. The limit is 120 ps, and a change that
+# stopped at 120 left a net at 119.7 ps, with nothing for sign-off's extraction.
+E0_SLEW = 110
 # The mapper places the gates so that each driver carries no more than the load
 # at which its SS Liberty table reaches this transition for a 40 ps input, with
 # the wire lumped. The table read so overstates the routed transition by about a
@@ -50,17 +51,19 @@ E0_SLEW = 120
 # four changed nets over 120 ps after each of six passes, and 115 ps closes in three.
 E0_TABLE_SLEW = 115
 # A D0 net with less setup slack than this at SS is read through a spare buffer.
-# On the D0 top whose spare flops follow every clock, the change misses setup
-# at SS on the crossing from u_axi.xfer_addr[14] into u_bridge, by 45.5 ps at
-# 60 ps, by 47.7 ps at 100 ps, and at 150 ps it left a net over 120 ps after
-# six passes; the net is read with wire to the far spares at every setting.
 E0_TAP_SLACK = 100
+# Such a buffer takes a spare within this many um of the net's driver, so that the
+# D0 net gains no long wire. The spare plan puts a group within 20 um of every cell.
+# Where the buffer could go anywhere within reach of the change, the net from
+# u_axi.xfer_addr[14] into u_bridge was read with wire to the far spares and missed
+# setup at SS by 45.5 to 47.7 ps (run 23).
+E0_SHIELD_REACH = 20
 # Highest layer of the changed nets' global routes. Held to M5 they took 54 spares
 # against 48 and 2,296 um of wire against 1,796, and the router still put one
 # net on M6, so the change saved one metal and one via mask; they use M7.
 E0_MAX_LAYER = M7
 E0_SETTINGS = $(LAYOUT_SETTINGS) $(ROUTE_SETTINGS) E0_NETLIST=$(E0_BUILD)/synth.v E0_BLOCK_LIBS="$(E0_PARTITION_LIBS)" \
-  E0_REACH=$(E0_REACH) E0_SLEW=$(E0_SLEW) E0_TABLE_SLEW=$(E0_TABLE_SLEW) E0_TAP_SLACK=$(E0_TAP_SLACK) E0_MAX_LAYER=$(E0_MAX_LAYER) E0_REMAP=$(remap) \
+  E0_REACH=$(E0_REACH) E0_SLEW=$(E0_SLEW) E0_TABLE_SLEW=$(E0_TABLE_SLEW) E0_TAP_SLACK=$(E0_TAP_SLACK) E0_SHIELD_REACH=$(E0_SHIELD_REACH) E0_MAX_LAYER=$(E0_MAX_LAYER) E0_REMAP=$(remap) \
   E0_ROUTE_OPTIONS="$(METAL_ONLY_ROUTE)"
 
 $(E0_BUILD)/eco.stamp: FORCE

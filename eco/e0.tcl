@@ -81,7 +81,7 @@ close $out
 # only stops here.
 set mapper [list python3 eco/e0_map.py --layout $work/layout.tsv --target $::env(E0_NETLIST) \
   --libs {*}$::env(SS_LIBS) --blocks {*}$::env(E0_BLOCK_LIBS) --reach $::env(E0_REACH) \
-  --slew $::env(E0_TABLE_SLEW) --rc $::env(SET_RC_TCL) --tap-slack $::env(E0_TAP_SLACK) --slow $eco/slow_nets.txt \
+  --slew $::env(E0_TABLE_SLEW) --rc $::env(SET_RC_TCL) --tap-slack $::env(E0_TAP_SLACK) --shield-reach $::env(E0_SHIELD_REACH) --slow $eco/slow_nets.txt \
   --remap $::env(E0_REMAP) --work $work --plan $eco/plan.tsv]
 if {[info exists ::env(E0_WITHOUT)] && [llength $::env(E0_WITHOUT)]} {
   lappend mapper --without {*}$::env(E0_WITHOUT)
