@@ -34,7 +34,7 @@ set_output_delay {*}$outside -min 0 [get_ports {rb_rdata* rb_ack}]
 # The verdict leaves the slice 450 ps before the clock, after the top's port buffers,
 # wire and the verdict port's reset gate, which took 38.3 ps in run 24's routed D0
 # top, so with vd_ready's margin its derived budget here is 505 ps. Closed against
-# 505 to 530 ps, the partition's global route was 1 to 9 tracks over in each of ten
+# 505 to 530 ps, the partition's global route was 1 to 9 tracks over in each of twelve
 # layouts (run 24), so it keeps the slice's 450 ps, and the top's own path is not
 # budgeted.
 set_output_delay {*}$outside -max 450 [get_ports {vd_valid vd_data* rs_hold}]
