@@ -82,6 +82,30 @@ partition-budgets-selftest:
 	  echo "partition_budgets: the damaged copy did not fail on both groups"; grep "partition_budgets" $(BUDGET_DAMAGED).log | tail -3; exit 1; \
 	fi
 
+# Skew between the core_clk and axi_clk pins that the routed top of a revision (REV=a0 to e0)
+# tolerates, from the worst setup and hold slack of the crossings on its sign-off wires
+skew_top = $(call level_folder,pme_top,$(REV))
+
+.PHONY: crossing-skew crossing-skew-selftest
+crossing-skew:
+	@for corner in SS FF; do test -f $(SIGNOFF_OUT)/$(skew_top)/parasitics/$$corner.spef \
+	  || { echo "crossing_skew: FAIL, no $(SIGNOFF_OUT)/$(skew_top)/parasitics/$$corner.spef: sign the top off first"; exit 1; }; done
+	$(MAKE) LEVEL=pme_top $(budget_args_$(REV)) FROM=final CORNERS="SS FF" \
+	  SKEW_SPEF_SS=$(SIGNOFF_OUT)/$(skew_top)/parasitics/SS.spef SKEW_SPEF_FF=$(SIGNOFF_OUT)/$(skew_top)/parasitics/FF.spef \
+	  SCRIPT=checks/crossing_skew.tcl script | grep "crossing_skew"
+
+# The same on A0 with 1 ns of hold uncertainty on axi_clk, which must fail
+crossing-skew-selftest:
+	mkdir -p build/checks
+	{ cat constraints/pme_top.func.sdc; echo "set_clock_uncertainty -hold 1000 [get_clocks axi_clk]"; } > build/checks/skew_hold.sdc
+	if $(MAKE) REV=a0 SDC_FUNC=build/checks/skew_hold.sdc crossing-skew > build/checks/skew_hold.log 2>&1; then \
+	  echo "crossing_skew: the 1 ns hold uncertainty passed"; exit 1; \
+	elif grep -q "crossing_skew: FAIL, the crossing misses timing" build/checks/skew_hold.log; then \
+	  echo "crossing_skew: the 1 ns hold uncertainty failed: $$(grep -m1 'may reach its pin' build/checks/skew_hold.log)"; \
+	else \
+	  echo "crossing_skew: the damaged run did not get as far as the slacks"; tail -3 build/checks/skew_hold.log; exit 1; \
+	fi
+
 # Spare cells of every level of a revision with spares (REV=d0 or e0): complete groups, the
 # partitions' share, one group within reach of every logic cell and four by the AXI4-Lite slave
 # and bridge. On E0 the check also lists the spares that the change took.
