@@ -71,9 +71,10 @@ solve() {
 }
 
 # Run a proof, which must hold, and its self-test, which must fail
-# An engine given as a fifth argument replaces dprove for the proof alone.
+# An engine given as a fifth argument replaces dprove for the proof alone, and one given as a
+# sixth for the self-test alone.
 prove() {
-  local name=$1 top=$2 reads=$3 damaged_reads=$4 engine=${5:-dprove} result
+  local name=$1 top=$2 reads=$3 damaged_reads=$4 engine=${5:-dprove} self_engine=${6:-dprove} result
   echo "proofs: $name"
   rm -rf "$out/$name" "$out/$name-self-test"
   mkdir -p "$out/$name" "$out/$name-self-test"
@@ -95,7 +96,7 @@ prove() {
     status=1
     return
   fi
-  result=$(solve "$name-self-test")
+  result=$(solve "$name-self-test" "$self_engine")
   case $result in
     disproved*)
       echo "proofs: $name self-test failed as it must, $result"
@@ -173,7 +174,8 @@ prove done_reset done_reset "$reads" "$reads"
 mutant_edit pme_verdict_fifo.v pme_verdict_fifo "s/if (push & ~store_full & (write_pointer == INDEX))/if (push \& ~(store_full \& (INDEX != 3'd4)) \& (write_pointer == INDEX))/" \
   "$out/mutants/pme_verdict_fifo_full.v" || status=1
 reads="read_verilog rtl/pme_ingress.v rtl/pme_verdict_fifo.v $out/mutants/pme_verdict_fifo_full.v"
-prove store_full store_full "$reads" "$reads" "scorr; pdr"
+# The damaged FIFO fails at frame 14, which dprove's 60 s a frame did not reach on a loaded machine
+prove store_full store_full "$reads" "$reads" "scorr; pdr" "bmc3 -T 1000"
 
 if [ $status -eq 0 ]; then
   echo "proofs: PASS, $proved proofs hold and $refuted self-tests fail"
