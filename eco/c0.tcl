@@ -80,8 +80,8 @@ proc registers_reached {inst} {
 
 # Note the bridge's loads of the region bits, with their polarity
 # The same register outputs also hold the slave's own address and feed the scan
-# chain, so only loads whose logic ends at bridge registers move. An inverter or
-# buffer that serves both is followed to its own loads.
+# chain, so only loads whose logic ends at bridge registers move. An inverter,
+# buffer or hold buffer that serves both is followed to its own loads.
 foreach bit {16 17 18 19} {
   set region_loads($bit) {}
   set kept 0
@@ -98,7 +98,7 @@ foreach bit {16 17 18 19} {
         incr kept
       } elseif {[llength $bridge] == [llength $reached]} {
         lappend region_loads($bit) [list $term $inverted]
-      } elseif {[regexp {^(INV|BUF)} [$master getName] kind]} {
+      } elseif {[regexp {^(INV|BUF|HB)} [$master getName] kind]} {
         set output [lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
         lappend front [$output getNet] [expr {$kind eq "INV" ? !$inverted : $inverted}]
       } else {
