@@ -68,8 +68,8 @@ load_ff = 4.0
 [frozen]
 start = "build/pme_top_b0/final.def"
 keep = ["outline", "pins", "pin_order", "ports", "clock_tree", "placement"]
-except = ["_06280_"]
-reason = "_06280_ is the tie cell of the response ports, which the decode now drives"
+except = ["_06523_"]
+reason = "_06523_ is the tie cell of the response ports, which the decode now drives"
 
 # Added, resized and removed at most 1% of the B0 top's cells
 [[goal]]
