@@ -11,13 +11,15 @@ A0 is the slice as built by the flow, and B0 is A0 after one ECO round on each r
 The ECO keeps the outline, pins, power grid, clock tree and scan order, so the outline, pin map, supplies and scan chains below hold for both revisions, and the tables give A0 and B0 side by side wherever a figure differs.
 C0 is B0 with AXI4-Lite error responses, made by a functional ECO on the routed B0 top that keeps B0's partitions as they are.
 D0 is the 1.1 GHz grade with C0's function, built anew at every level with spare cells in its base layers, and it keeps A0's outline, pins and supply straps.
-E0 is D0 with a table write lock, made in metal alone from D0's spare cells, and it is not yet signed off.
+E0 is D0 with a table write lock, made in metal alone from D0's spare cells, and it is not signed off, because its sign-off fails on a stale row of the pending list (see `Revision E0`_).
 What C0 changes for you is in `Revision C0`_, what D0 changes in `Revision D0`_ and what E0 changes in `Revision E0`_, and everything else in this guide holds for C0 as for B0.
 
-This guide goes with release 1.3 of the slice, which is under way.
-The figures of A0, B0 and C0 come from run 21, which ran ``make signoff D0_SIGNOFF_FLAGS=--record`` with 8 threads on a clean clone and an empty build folder, in 151 minutes, and rebuilt every final DEF of those revisions byte for byte as in runs 18 and 19, so the figures below that name run 18 or 19 hold for run 21 too.
-Run 22 rebuilt those seven DEFs byte for byte again, and rebuilt and signed off every level of D0 with spares, and run 23 made E0's change on run 22's D0 top.
-The hand-off views, their sizes and the read-back check in `Hand-off views`_ come from ``make views`` at commit cef2fd4 on run 18's layouts, C0's from ``make views`` on C0's layout, and D0's from ``make views`` on run 22's layouts.
+This guide goes with release 1.3 of the slice, which mends three faults of the AXI4-Lite slave and the core reset in the RTL of every revision.
+Every figure below comes from run 24 unless another run is named.
+Run 24 built every level of every revision again from an empty build folder, step by step in one build folder with the scripts of commit 17a2084, and signed each level off once with ``--record`` (8 threads). It is not one ``make signoff`` from a clean checkout.
+The final DEFs of A0's partitions are byte for byte those of runs 18, 19 and 22, and B0's partitions give the same sign-off figures as before, so the partition figures that name run 18 hold for run 24 too.
+The tops of every revision are new.
+The hand-off views, their sizes and the read-back check in `Hand-off views`_ come from ``make views`` at commit cef2fd4 on run 18's layouts, C0's from ``make views`` on C0's layout, and D0's from ``make views`` on run 22's layouts, and they have not been written again from run 24's layouts.
 What you see at the ports and registers is specified in *Chinhoyi-PME ports and registers*, and the floorplan, clocking and budgets are derived in the *Chinhoyi-PME plan*.
 
 Outline
@@ -51,7 +53,7 @@ The abstract LEF of each level blocks every layer that the level uses over its w
 The partitions stand in one row from west to east, ``u_bank0``, ``u_bank1``, ``u_result``, ``u_bank2`` and ``u_bank3``, each 12.0 um above the south edge.
 The east banks are mirrored (MY), so that every bank's event pins face the result partition.
 The strips between the row and the die edges hold the top's own logic: ingress and the AXI4-Lite slave in the north strip, the verdict path and the scan ports in the south strip, and the two pass-through stages in the west and east strips.
-The outlines and origins are the same in the A0 and B0 layouts of run 18, and unchanged from run 17.
+The outlines and origins are the same in the A0, B0 and C0 layouts of run 24, and unchanged from run 17.
 
 .. list-table::
    :header-rows: 1
@@ -85,8 +87,9 @@ Pin map
 -------
 
 The pins follow the data flow. Payload and AXI4-Lite enter on the north edge, the verdict and scan leave on the south edge, and the packet-buffer bus crosses from the west edge to the east edge.
-The table below and the supply table in `Supplies and IR drop`_ are generated from run 18's routed top by ``python3 flow/pin_map.py build/pme_top/final.def pins.csv --tables pins.rst``, which groups the pins by bus and edge.
-Both tables are unchanged from run 17, and B0's top gives the same tables and the same pin file.
+The table below and the supply table in `Supplies and IR drop`_ are generated from run 24's routed A0 top by ``python3 flow/pin_map.py build/pme_top/final.def pins.csv --tables pins.rst``, which groups the pins by bus and edge.
+The new AXI4-Lite slave and core reset moved pins along the north and south edges, so the pin table differs from that of runs 17 and 18, while the supply table is unchanged.
+The tops of B0, C0, D0 and E0 in run 24 give the same tables and the same pin file, byte for byte.
 The position of every single pin is in ``LEVEL.pins.csv`` of the hand-off folder, which ``make views`` writes with the same script.
 A position is the pin's centre along its edge, counted from the west end of a north or south edge and from the south end of a west or east edge.
 
@@ -114,165 +117,165 @@ A position is the pin's centre along its edge, counted from the west end of a no
    * - pl_class[11:0]
      - input
      - north
-     - M5 (10), M7 (2)
+     - M5 (4), M7 (8)
      - 12
-     - 181.74 to 188.05
+     - 181.78 to 188.05
    * - pl_data[31:0]
      - input
      - north
-     - M5 (16), M7 (16)
+     - M5 (19), M7 (13)
      - 32
-     - 186.26 to 190.10
-   * - core_rst_n
-     - input
-     - north
-     - M7
-     - 1
-     - 186.38
+     - 186.38 to 189.13
    * - pl_bytes[1:0]
      - input
      - north
-     - M5 (1), M7 (1)
+     - M5
      - 2
-     - 187.40 to 187.54
+     - 187.12 to 187.98
+   * - pl_eop
+     - input
+     - north
+     - M5
+     - 1
+     - 187.40
+   * - pl_valid
+     - input
+     - north
+     - M5
+     - 1
+     - 189.80
    * - pl_sop
      - input
      - north
      - M7
      - 1
      - 189.84
-   * - pl_valid
+   * - core_rst_n
      - input
      - north
      - M5
      - 1
-     - 189.90
-   * - pl_eop
-     - input
-     - north
-     - M5
-     - 1
-     - 190.19
-   * - pl_ready
-     - output
-     - north
-     - M7
-     - 1
-     - 190.35
+     - 191.15
    * - axi_rdata[31:0]
      - output
      - north
-     - M5 (19), M7 (13)
+     - M5 (21), M7 (11)
      - 32
-     - 190.38 to 194.70
+     - 191.24 to 194.32
    * - core_clk
      - input
      - north
      - M7
      - 1
-     - 191.38
+     - 191.76
+   * - pl_ready
+     - output
+     - north
+     - M5
+     - 1
+     - 191.92
+   * - axi_bresp[1:0]
+     - output
+     - north
+     - M7
+     - 2
+     - 192.66 to 192.78
    * - axi_rresp[1:0]
      - output
      - north
      - M5
      - 2
-     - 192.59 to 192.68
-   * - axi_bresp[1:0]
-     - output
-     - north
-     - M5 (1), M7 (1)
-     - 2
-     - 192.66 to 192.78
+     - 192.68 to 192.78
    * - axi_rst_n
      - input
      - north
-     - M7
+     - M5
      - 1
-     - 195.60
+     - 196.33
    * - axi_rvalid
+     - output
+     - north
+     - M5
+     - 1
+     - 197.48
+   * - axi_bvalid
      - output
      - north
      - M7
      - 1
-     - 196.88
+     - 197.52
    * - axi_rready
      - input
      - north
      - M5
      - 1
-     - 196.91
-   * - axi_bvalid
-     - output
-     - north
-     - M5
-     - 1
-     - 197.00
+     - 197.68
    * - axi_bready
      - input
      - north
      - M7
      - 1
-     - 197.01
-   * - axi_awaddr[19:0]
-     - input
-     - north
-     - M5 (11), M7 (9)
-     - 20
-     - 197.10 to 202.19
-   * - axi_araddr[19:0]
-     - input
-     - north
-     - M5 (11), M7 (9)
-     - 20
-     - 197.39 to 201.87
-   * - axi_wvalid
-     - input
-     - north
-     - M7
-     - 1
-     - 197.65
-   * - axi_arvalid
-     - input
-     - north
-     - M5
-     - 1
-     - 197.87
-   * - axi_wready
-     - output
-     - north
-     - M5
-     - 1
-     - 197.96
-   * - axi_arready
-     - output
-     - north
-     - M5
-     - 1
-     - 198.06
-   * - axi_awvalid
-     - input
-     - north
-     - M5
-     - 1
-     - 198.16
+     - 197.78
    * - axi_awready
      - output
      - north
      - M5
      - 1
-     - 198.25
+     - 198.83
+   * - axi_wready
+     - output
+     - north
+     - M5
+     - 1
+     - 198.92
+   * - axi_arready
+     - output
+     - north
+     - M5
+     - 1
+     - 199.02
+   * - axi_awvalid
+     - input
+     - north
+     - M7
+     - 1
+     - 199.31
+   * - axi_wvalid
+     - input
+     - north
+     - M5
+     - 1
+     - 199.40
+   * - axi_arvalid
+     - input
+     - north
+     - M5
+     - 1
+     - 199.60
+   * - axi_wdata[31:0]
+     - input
+     - north
+     - M5 (21), M7 (11)
+     - 32
+     - 199.88 to 206.22
+   * - axi_araddr[19:0]
+     - input
+     - north
+     - M5 (10), M7 (10)
+     - 20
+     - 200.08 to 206.99
    * - axi_clk
      - input
      - north
      - M7
      - 1
-     - 198.42
-   * - axi_wdata[31:0]
+     - 200.46
+   * - axi_awaddr[19:0]
      - input
      - north
-     - M5 (18), M7 (14)
-     - 32
-     - 202.26 to 206.48
+     - M5 (11), M7 (9)
+     - 20
+     - 200.59 to 207.50
    * - scan_in[23:0]
      - input
      - south
@@ -288,13 +291,13 @@ A position is the pin's centre along its edge, counted from the west end of a no
    * - scan_out[23:0]
      - output
      - south
-     - M5 (14), M7 (10)
+     - M5 (13), M7 (11)
      - 24
      - 46.61 to 346.67
    * - vd_data[127:0]
      - output
      - south
-     - M5 (33), M7 (95)
+     - M5 (34), M7 (94)
      - 128
      - 185.87 to 207.76
    * - scan_en
@@ -308,31 +311,31 @@ A position is the pin's centre along its edge, counted from the west end of a no
      - south
      - M5
      - 1
-     - 191.34
+     - 191.63
    * - vd_valid
      - output
      - south
      - M5
      - 1
-     - 191.63
+     - 191.72
    * - pbi_data[527:0]
      - input
      - west
      - M4
      - 528
      - 14.99 to 267.95
-   * - pb_rst_n
+   * - pb_clk
      - input
      - west
      - M4
      - 1
-     - 70.09
-   * - pb_clk
+     - 141.52
+   * - pb_rst_n
      - input
      - west
      - M6
      - 1
-     - 141.07
+     - 145.55
 
 Each bit of ``pbi_data`` and ``pbo_data`` stands at the same height on both edges, at a pitch of 0.48 um, so the bus crosses the slice straight.
 The pins of a group lie on M5 and M7 (north and south) or on M4 (west and east), in the order that the pin placer chose, so take the position of a single bit from the CSV file.
@@ -375,7 +378,7 @@ Most of the top's drop builds up along the M7 segments between the feed points, 
 
 The specification allows 2% static drop per rail, and the drops of the levels add, so the budget is shared out between them.
 At the typical corner's 0.70 V, 2% is 14 mV.
-The table gives run 18's figures.
+The table gives run 24's figures, and C0's are those of B0.
 
 .. list-table::
    :header-rows: 1
@@ -402,7 +405,7 @@ The table gives run 18's figures.
      - the same
 
 ``make flat-ir`` solves the whole slice with each partition's cells and macros where they are drawn, and then solves it again with the partition's layers below its M5 pins held ideal, which splits the drop at each partition into the top's grid and the partition's own share.
-It takes each level's power from that level's sign-off run, 154.0 mW in all for A0 and 154.1 mW for B0 in run 18.
+It takes each level's power from that level's sign-off run, 151.6 mW in all for A0 and for B0 in run 24.
 The sign-off's own IR check of the top puts each partition's whole power on one node at the instance's centre, which overstates the drop there.
 That item is open as a fault of the sign-off command, and ``make flat-ir`` stands in for it (see `Open items`_).
 
@@ -410,7 +413,7 @@ That item is open as a fault of the sign-off command, and ``make flat-ir`` stand
    :header-rows: 1
 
    * - Level
-     - Power in the sign-off's analysis of the testbench workload, run 18, A0
+     - Power in the sign-off's analysis of the testbench workload, run 24, A0
      - B0
    * - ``pme_bank``, each instance
      - 18.6 mW
@@ -419,8 +422,8 @@ That item is open as a fault of the sign-off command, and ``make flat-ir`` stand
      - 62.9 mW, 44 mW of it in its eight register files
      - 62.9 mW
    * - ``pme_top`` with its five partitions
-     - 154.0 mW
-     - 154.1 mW
+     - 151.6 mW
+     - 151.6 mW
 
 The SRAMs have typical timing and power views only, so every SRAM timing and power figure is an estimate.
 The specification assumes 2.0 mW for each ``fakeram_256x128`` and 0.9 mW for each ``fakeregfile_128x64``, and the kit's views give more (at least 2.82 mW and 5.51 mW in run 18, ``make macro-power``), so the power and IR figures above are on the safe side of that assumption.
@@ -450,6 +453,32 @@ Clocks
 
 The constraints declare ``axi_clk`` as ``core_clk`` divided by two at the slice's pins, and the paths between the two clocks are single-cycle paths without a synchronizer.
 You must therefore deliver ``axi_clk`` in phase with ``core_clk`` at the pins, and any skew between the two pins comes out of those paths.
+The table gives the skew that each revision's routed top tolerates, from the worst setup and hold slack of the crossings on its sign-off wires (``make REV=a0 crossing-skew``, and ``b0`` to ``d0``, run 24).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``axi_clk`` late, after ``core_clk``, at most
+     - ``axi_clk`` early, before ``core_clk``, at most
+   * - A0
+     - 38.3 ps
+     - 98.2 ps
+   * - B0
+     - 37.9 ps
+     - 93.2 ps
+   * - C0
+     - 37.6 ps
+     - 24.0 ps
+   * - D0
+     - 36.3 ps
+     - 81.0 ps
+   * - E0
+     - not run
+     - not run
+
+C0's early limit comes from the hold slack of its crossings from ``axi_clk`` into ``core_clk`` at FF.
+``make REV=e0 crossing-skew`` was not run on run 24's E0 top, so take D0's figures for E0 only as a guide.
 ``pb_clk`` has no timed path to the other two clocks.
 
 Each partition's tree is a design figure, targeted at 250 ps at SS, and the two partitions must lie within 20 ps of each other.
@@ -481,26 +510,26 @@ The top's tree was built against the partitions' routed Liberty views, which are
      -
      - 145.7
    * - ``pme_top``, ``core_clk``, routed
-     - 318.4
+     - 348.7
      -
-     - 192.3
-     - 318.5
+     - 211.1
+     - 348.7
      -
-     - 192.3
+     - 211.1
    * - ``pme_top``, ``axi_clk``, routed
-     - 306.5
+     - 333.6
      -
-     - 178.9
-     - 306.5
+     - 194.6
+     - 333.6
      -
-     - 178.9
+     - 194.6
    * - ``pme_top``, ``pb_clk``, routed
-     - 310.2
+     - 299.4
      -
-     - 187.9
-     - 310.2
+     - 186.0
+     - 299.4
      -
-     - 187.9
+     - 186.0
    * - ``pme_bank``, ideal edge (``.latency``)
      - 212.4
      - 159.9
@@ -515,7 +544,7 @@ The top's tree was built against the partitions' routed Liberty views, which are
      - 220.8
      - 168.9
      - 139.7
-   * - ``pme_top``, ``core_clk``, ideal edge (``.latency``)
+   * - ``pme_top``, ``core_clk``, ideal edge (``.latency``), run 18
      - 304.9
      - 229.0
      - 186.4
@@ -524,10 +553,12 @@ The top's tree was built against the partitions' routed Liberty views, which are
      - 186.4
 
 Every figure is a mean register arrival, taken midway between the early and the late arrival under the constraints' 5% derates.
-The routed rows are those that the final stage of each level reports on its routed database in run 18 (``build/LEVEL/final.log``, and ``build/LEVEL_b0/final.log`` for B0).
-The partitions came out of run 18 with the same figures as in run 17, and they lie 11.8 ps apart at SS in A0 and 11.6 ps in B0, within their 20 ps.
-The B0 round keeps every clock net and its driver, so the top's trees arrive as in A0, within 0.1 ps.
+The routed rows are those that the final stage of each level reports on its routed database (``build/LEVEL/final.log``, and ``build/LEVEL_b0/final.log`` for B0), for the partitions in run 18 and for the top in run 24.
+The partitions came out of runs 18 and 24 with the same figures as in run 17, and they lie 11.8 ps apart at SS in A0 and 11.6 ps in B0, within their 20 ps.
+The B0 round keeps every clock net and its driver, so the top's trees arrive as in A0.
+D0's top reports 339.2 ps and 206.4 ps for ``core_clk``, 331.9 ps and 193.4 ps for ``axi_clk`` and 286.5 ps and 178.5 ps for ``pb_clk`` at SS and FF (run 24).
 The ideal-edge rows are the ``LEVEL_CORNER.latency`` files of the hand-off views (``make views`` at commit cef2fd4 on run 18's layouts), and the partitions' files are the same as those of the routed views that the top's layout read.
+The top's row describes run 18's top, because the views have not been written from run 24's top.
 
 The views are written without the constraints' ``set_driving_cell`` lines, because the timing model would otherwise count the driver into every arc.
 The clock pin therefore sees an ideal edge in the session that writes the views, while the routed and sign-off figures are timed behind the constraints' ``BUFx4_ASAP7_75t_R``.
@@ -695,18 +726,18 @@ In functional mode both are 0.
    * - 20, 21
      - top: ingress, bridge, verdict port and both core reset synchronizers
      - ``core_clk``
-     - 108, 109
+     - 110, 111
    * - 22
      - top: AXI4-Lite slave and its reset synchronizer
      - ``axi_clk``
-     - 137
+     - 170
    * - 23
      - top: both pass-through stages and their reset synchronizers
      - ``pb_clk``
      - 1,062
 
-The lengths are those that the stitching step of each level reports in run 18 (``build/LEVEL/scan_chains.txt``), unchanged from run 17.
-The scan shift of ``make layout-checks`` shifted through every chain at these lengths in the routed netlists of all three revisions in run 19, the floorplan check traced the same chains on the B0 layouts of every level, and the chain order of C0's top equals B0's.
+The lengths are those that the stitching step of each level reports in run 24 (``build/LEVEL/scan_chains.txt``), where the partitions' are those of run 17 and the top's grew with the AXI4-Lite slave's held write data and the core reset's hold.
+The scan shift of ``make layout-checks`` shifted through every chain at these lengths in the routed netlists of A0, B0 and C0 in run 24, and the chain order of C0's top equals B0's.
 A load takes the longest chain's length times 10 ns, 1,468 × 10 ns = 14.7 us, and the ``pb_clk`` chain can't be split, since that clock has one chain.
 Each chain's scan input and output are ports of the slice, and ``scan_en`` reaches every partition.
 The budgets of the scan ports are in `Port budgets`_.
@@ -767,12 +798,12 @@ The verdict latency is A0's, 17 cycles of ``core_clk`` from the last word to the
 The slice accepts one word per cycle on the workload, 1,100 Mwords/s at 1.1 GHz.
 The testbench's ``throughput_mwps`` figure counts accepted words per 1,000 cycles, so it reads 1000.0 at any clock, and the figure is held to 781.25, which at 1.1 GHz is the stricter bar.
 
-The D0 top draws 129.2 mW on the testbench's workload in the sign-off of run 22, with each partition's own power inside it.
+The D0 top draws 129.3 mW on the testbench's workload in the sign-off of run 24, with each partition's own power inside it.
 The result partition's eight register files are clocked only on an access (``d0/rtl.patch``), which takes the partition from 62.9 mW at 1.0 GHz in A0 to 28.8 mW at 1.1 GHz, counting each register file at the specification's 0.99 mW where its gated Liberty power is 0.14 to 0.22 mW.
-``make REV=d0 flat-ir`` gives 0.69% on VDD and 0.62% on VSS for the whole slice against 2%, 0.23% for the top's grid to ``u_result``'s pins against 1.2%, and at most 0.46% for a partition's own grid against 0.8% (run 22).
+``make REV=d0 flat-ir`` gives 0.69% on VDD and 0.62% on VSS for the whole slice against 2%, 0.23% for the top's grid to ``u_result``'s pins against 1.2%, and at most 0.46% for a partition's own grid against 0.8% (run 24).
 The M7 straps and the feed points of `Supplies and IR drop`_ hold for D0, and no strap was strengthened.
 
-.. list-table:: D0 at sign-off (run 22, setup at SS and hold at the worst corner, in ``func``)
+.. list-table:: D0 at sign-off (run 24, setup at SS and hold at the worst corner, in ``func``)
    :header-rows: 1
 
    * - Level
@@ -792,14 +823,15 @@ The M7 straps and the feed points of `Supplies and IR drop`_ hold for D0, and no
      - 62.424 x 257.040
    * - ``pme_top``
      - SIGNOFF OPEN
-     - +12.8 ps
-     - +6.3 ps
+     - +42.5 ps
+     - +8.1 ps
      - 393.288 x 282.960
 
 The partitions are sized from their own cell area with their spares at 50% and 54%, the bank at D0's 257.04 um height and the result partition 62.424 um wide, and the four channels are 11.760 um wide.
 Their port budgets follow A0's split of the shorter period: a partition input driven from one top register across the die keeps 381.7 ps inside the partition, and the other groups are in the partitions' constraints (``constraints/LEVEL.d0.func.sdc``).
 D0's hand-off SDC of each partition is written in OpenSTA against the register that sign-off takes, so read back it gives the sign-off's setup slack (``make REV=d0 LEVEL=pme_bank handoff-sdc``: +10.8 ps for the bank and +43.5 ps for the result partition, each as sign-off, on run 22's layouts).
-The result partition takes ``vd_ready`` at 530 ps after the clock, the slice's 450 ps outside plus the top's port buffer and reset gate and a margin, and the D0 top delivers it at 525.5 ps (``make REV=d0 partition-budgets``).
+The result partition takes ``vd_ready`` at 530 ps after the clock, the slice's 450 ps outside plus the top's port buffer and reset gate and a margin, and the D0 top delivers it at 522.3 ps (``make REV=d0 partition-budgets``, run 24).
+The verdict outputs keep the slice's 450 ps as their budget, and the D0 top takes 488.3 ps after the result partition's pins for them, so that check fails (see `Open items`_).
 
 Revision E0
 -----------
@@ -817,9 +849,9 @@ Program E0 in this order:
 Everything else at the ports is as in D0: with the lock clear, E0 behaves as D0, and E0 has D0's outline, pins, partitions, clocks, budgets and scan chains.
 The lock is a spare flop on ``axi_clk`` that already stood in the ``axi_clk`` chain, so the chain order is D0's and the lock is scanned in place.
 
-The change uses 54 of the top's spare cells and leaves 1,181 for later changes, as run 23 gives them:
+The change uses 54 of the top's spare cells and leaves 1,311 for later changes, as run 24 gives them (``build/pme_top_e0/reports/eco/e0.rpt``):
 
-.. list-table:: Spare cells of the E0 top (run 23)
+.. list-table:: Spare cells of the E0 top (run 24)
    :header-rows: 1
 
    * - Kind
@@ -827,25 +859,28 @@ The change uses 54 of the top's spare cells and leaves 1,181 for later changes, 
      - Left
    * - SDFHx1 scan flop
      - 1
-     - 94
+     - 104
    * - NAND2x1, NOR2x1
-     - 10, 9
-     - 180, 181
+     - 9, 9
+     - 201, 201
    * - AND2x2, OR2x2
-     - 4, 5
-     - 91, 90
+     - 6, 6
+     - 99, 99
    * - AOI21x1, OAI21x1, AO22x1
-     - 5, 4, 6
-     - 90, 91, 89
+     - 5, 4, 5
+     - 100, 101, 100
    * - INVx2
      - 5
-     - 185
+     - 205
    * - BUFx4
-     - 5
-     - 90
+     - 4
+     - 101
 
+The change adds 53 nets and reroutes 47 (1,538.2 um of wire) on M2 to M7, and no base-layer cell of D0 is changed, added or removed.
 The partitions keep their own spares, 54 groups in each bank and 31 in the result partition, all unused.
-E0 is not signed off: the lock's read decode loads ``u_axi.xfer_addr[14]``, whose path into ``u_bridge`` then misses setup at SS (-26.8 ps in the sign-off of run 23), so E0's hand-off views are not written.
+In run 24 the E0 top meets setup at SS (+7.0 ps) and hold (+8.2 ps), and its ir and drc checks are open as at the D0 top.
+The sign-off still gives SIGNOFF FAIL, because ``signoff/pending`` keeps run 23's row for E0's setup miss, under which nothing now fails, so E0 is not signed off and its hand-off views are not written.
+E0's own checks (``make REV=e0 layout-checks``) were not run on run 24's E0 top.
 
 Hand-off views
 --------------
@@ -1004,12 +1039,13 @@ The reference pins in the top's written SDC arrive within 3.7 ps of the sign-off
 Open items
 ----------
 
-Release 1.3 describes A0, B0 and C0 from run 21, D0 with spares from run 22 and E0 from run 23, and no revision is signed off in full at the top.
-In runs 21 and 22 the bank and the result partition give SIGNOFF PASS in A0, B0 and D0, and in run 18 the A0 and B0 partitions passed the sign-off's release bars too, which allow nothing open.
+Release 1.3 describes every revision from run 24, and no revision is signed off in full at the top.
+In run 24 the bank and the result partition give SIGNOFF PASS in A0, B0 and D0, and in run 18 the A0 and B0 partitions passed the sign-off's release bars too, which allow nothing open.
 The top stands at SIGNOFF OPEN in A0 to D0, on its ir and drc checks alone, which are faults of the sign-off command and are listed in ``signoff/pending`` with reasons that begin with ``tool:``.
-``make flat-ir`` stands in for the ir check and ``make nested-pins`` for the drc check, and both pass on every revision.
-D0's figures are in `Revision D0`_, where its top reads 1.75% and 1.96% in the ir check and 3,364 M4.W.3 markers in the drc check (run 22).
-E0's top misses setup at SS on the crossing into ``u_bridge`` and is not signed off (`Revision E0`_).
+``make flat-ir`` stands in for the ir check and ``make nested-pins`` for the drc check, and both pass on A0 to D0 and were not run on E0.
+D0's figures are in `Revision D0`_, where its top reads 1.75% and 1.96% in the ir check and 3,304 M4.W.3 markers in the drc check.
+E0's top meets setup and hold but gives SIGNOFF FAIL on the stale pending row of run 23's setup miss, as well as ir and drc open as at D0 (`Revision E0`_).
+``make REV=d0 partition-budgets`` fails, because the verdict group of the result partition takes 488.3 ps against its 450 ps and the read responses of three banks (``rb_rdata``, ``rb_ack``) take 452.3 ps to 626.2 ps against 450 ps, and the verdict group is listed in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -1027,32 +1063,32 @@ E0's top misses setup at SS on the crossing into ``u_bridge`` and is not signed 
      - SIGNOFF PASS, setup +34.8 ps, hold +7.7 ps, 0.35% added or resized, 0.014% moved
      - B0's
    * - ``pme_top``
-     - SIGNOFF OPEN (ir, drc), setup +65.9 ps, hold +7.9 ps
-     - SIGNOFF OPEN (ir, drc), setup +65.9 ps, hold +11.3 ps, 1.72% added or resized, none moved
-     - SIGNOFF OPEN (ir, drc), setup +65.9 ps, hold +11.3 ps, 14 cells added and 1 removed (0.092%), none moved or resized
+     - SIGNOFF OPEN (ir, drc), setup +38.7 ps, hold +10.7 ps
+     - SIGNOFF OPEN (ir, drc), setup +38.7 ps, hold +8.3 ps, 1.70% added or resized, none moved
+     - SIGNOFF OPEN (ir, drc), setup +38.0 ps, hold +8.3 ps, 0.098% of the instances changed
 
 The slacks are the sign-off's worst in ``func``, each revision with its own hold uncertainty (5 ps in A0, 10 ps in B0 and C0).
 The B0 runs also passed the frozen check, which holds the ECO to at most 4% of the instances added or resized and 2% moved, and C0's passed it with B0's top as its start, placement frozen and the tie cell of the response ports as the only exception.
-The top's B0 round added 276 cells and resized one, and its worst data transition at SS is 82.9 ps against B0's 120 ps.
+The top's worst data transition at SS is 73.5 ps in B0 against B0's 120 ps.
 
-Hold buffers take 4.27% of the top's cell area in A0 (1,273 cells, 91.7 um²) and 4.98% in B0 (1,548 cells, 107.7 um²), against the specification's limit of under 8%.
-Since run 18 the top's hold repair may use the kit's delay cells ``HB1xp67`` to ``HB4xp67`` (RVT), which the flow bars elsewhere, and the top contains 1,266 of them in A0 and 1,541 in B0.
+Hold buffers take 5.72% of the top's cell area in A0 (1,590 cells, 116.2 um²), 6.41% in B0 and C0 (1,845 cells, 131.1 um²) and 5.94% in D0 (1,977 cells, 139.0 um²), against the specification's limit of under 8% (run 24).
+Since run 18 the top's hold repair may use the kit's delay cells ``HB1xp67`` to ``HB4xp67`` (RVT), which the flow bars elsewhere.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Revision
-     - Figure in runs 18 and 19
+     - Figure in run 24
      - Cause, and what stands in
    * - The top's static IR drop in the sign-off
      - A0, B0 and C0
-     - 3.82% on ``VDD`` and 4.30% on ``VSS`` against 1.2%, at ``u_result``
+     - 3.82% on ``VDD`` and 4.30% on ``VSS`` against 1.2%, at ``u_result`` (D0 and E0: 1.75% and 1.96%)
      - The check puts each partition's whole power on one node at the instance's centre, a fault of the command. ``make flat-ir`` stands in (see `Supplies and IR drop`_)
    * - The top's DRC rule M4.W.3
-     - A0, B0 and C0
-     - 2,836 markers in the 232 windows that the check draws
-     - The top's DRC draws the SRAMs nested in the partitions' GDS without their LEF pins, so the partitions' via landings on the SRAM supply rails stand alone, a fault of the command. ``make nested-pins`` stands in, and it finds every one of the 2,836 markers on an SRAM supply pin in every revision. The partitions' own DRC passes in A0 and B0
+     - A0 to E0
+     - 3,510 (A0), 3,614 (B0), 3,718 (C0), 3,304 (D0) and 3,304 (E0) markers in the 232 windows that the check draws
+     - The top's DRC draws the SRAMs nested in the partitions' GDS without their LEF pins, so the partitions' via landings on the SRAM supply rails stand alone, a fault of the command. ``make nested-pins`` stands in, and it passes on A0 to D0 and was not run on E0. The partitions' own DRC passes in A0 and B0
    * - Timing views extracted without coupling capacitance
      - A0 and B0
      - about 1 ps of the bank's insertion delay at SS
@@ -1063,5 +1099,5 @@ On ASAP7 it runs the deck on a random sample of the die's 10 um windows, 37 of t
 Four other draws on run 18's layouts (``--seed`` 11 to 14) found no judged marker at either partition in A0 or B0, and at the top only the known M4.W.3 class, 3,606, 2,664, 3,024 and 2,886 markers, every one on a nested SRAM supply pin.
 Over the five draws, 96 of the bank's 182 windows, 89 of the result partition's 182 and 576 (574 in B0) of the top's 1,160 were checked at least once.
 
-In run 19 ``make layout-checks`` passed 22 of 22 steps on A0, the self-tests included, ``make REV=b0 layout-checks`` 12 of 12 on B0, and ``make REV=c0 layout-checks`` 15 of 15 on C0, the chain order against B0 and its self-test included.
+In run 24 ``make layout-checks`` passed 22 of 22 steps on A0, the self-tests included, ``make REV=b0 layout-checks`` 12 of 12 on B0, ``make REV=c0 layout-checks`` 15 of 15 on C0, the chain order against B0 and its self-test included, and ``make REV=d0 layout-checks`` 16 of 17 on D0, where partition-budgets failed. ``make REV=e0 layout-checks`` was not run.
 Their steps are the scan shift through all 24 chains of the routed slice, flat timing across the levels, the floorplan and cell targets of every level, the partitions' clock insertion delays, the SRAM power, the nested SRAM pins and the flat IR drop.

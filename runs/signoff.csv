@@ -89,79 +89,79 @@ pme_result_d0,timed_endpoints,19520
 pme_result_d0,wire_length_um,235108
 pme_top,bench_throughput_mwps,1000
 pme_top,bench_verdict_latency_cycles,17
-pme_top,cell_area_um2,2145.29
+pme_top,cell_area_um2,2030.83
 pme_top,core_area_um2,109827
 pme_top,die_area_um2,111285
 pme_top,excepted_endpoints,20
 pme_top,exceptions,10
-pme_top,hold_slack_ns,0.007943
+pme_top,hold_slack_ns,0.010703
 pme_top,max_delays_ns,13.909
 pme_top,period_ns,1
-pme_top,power_mw,154.034
-pme_top,setup_slack_ns,0.065919
-pme_top,synth_cells,4000
-pme_top,timed_endpoints,8240
-pme_top,wire_length_um,364110
+pme_top,power_mw,151.567
+pme_top,setup_slack_ns,0.03873
+pme_top,synth_cells,4140
+pme_top,timed_endpoints,8388
+pme_top,wire_length_um,286951
 pme_top_b0,bench_throughput_mwps,1000
 pme_top_b0,bench_verdict_latency_cycles,17
-pme_top_b0,cell_area_um2,2161.35
+pme_top_b0,cell_area_um2,2045.71
 pme_top_b0,core_area_um2,109827
 pme_top_b0,die_area_um2,111285
-pme_top_b0,eco_changed_pct,1.71996
+pme_top_b0,eco_changed_pct,1.70261
 pme_top_b0,eco_moved_pct,0
 pme_top_b0,excepted_endpoints,20
 pme_top_b0,exceptions,10
-pme_top_b0,hold_slack_ns,0.011327
+pme_top_b0,hold_slack_ns,0.008296
 pme_top_b0,max_delays_ns,13.909
 pme_top_b0,period_ns,1
-pme_top_b0,power_mw,154.095
-pme_top_b0,setup_slack_ns,0.06594
-pme_top_b0,synth_cells,4000
-pme_top_b0,timed_endpoints,8240
-pme_top_b0,wire_length_um,364372
+pme_top_b0,power_mw,151.622
+pme_top_b0,setup_slack_ns,0.03871
+pme_top_b0,synth_cells,4140
+pme_top_b0,timed_endpoints,8388
+pme_top_b0,wire_length_um,287143
 pme_top_c0,bench_throughput_mwps,1000
 pme_top_c0,bench_verdict_latency_cycles,17
-pme_top_c0,cell_area_um2,2162.36
+pme_top_c0,cell_area_um2,2046.71
 pme_top_c0,core_area_um2,109827
 pme_top_c0,die_area_um2,111285
-pme_top_c0,eco_changed_pct,0.0915695
+pme_top_c0,eco_changed_pct,0.0984769
 pme_top_c0,excepted_endpoints,20
 pme_top_c0,exceptions,10
-pme_top_c0,hold_slack_ns,0.011307
+pme_top_c0,hold_slack_ns,0.008256
 pme_top_c0,max_delays_ns,13.909
 pme_top_c0,period_ns,1
-pme_top_c0,power_mw,154.095
-pme_top_c0,setup_slack_ns,0.065917
-pme_top_c0,synth_cells,4011
-pme_top_c0,timed_endpoints,8248
-pme_top_c0,wire_length_um,364428
+pme_top_c0,power_mw,151.622
+pme_top_c0,setup_slack_ns,0.038048
+pme_top_c0,synth_cells,4143
+pme_top_c0,timed_endpoints,8396
+pme_top_c0,wire_length_um,287219
 pme_top_d0,bench_throughput_mwps,1000
 pme_top_d0,bench_verdict_latency_cycles,17
-pme_top_d0,cell_area_um2,2361.62
+pme_top_d0,cell_area_um2,2341.55
 pme_top_d0,core_area_um2,109827
 pme_top_d0,die_area_um2,111285
 pme_top_d0,excepted_endpoints,20
 pme_top_d0,exceptions,10
-pme_top_d0,hold_slack_ns,0.006253
+pme_top_d0,hold_slack_ns,0.008134
 pme_top_d0,max_delays_ns,12.727
 pme_top_d0,period_ns,0.909
-pme_top_d0,power_mw,129.205
-pme_top_d0,setup_slack_ns,0.012837
-pme_top_d0,synth_cells,4003
-pme_top_d0,timed_endpoints,8438
-pme_top_d0,wire_length_um,306251
+pme_top_d0,power_mw,129.315
+pme_top_d0,setup_slack_ns,0.042464
+pme_top_d0,synth_cells,4115
+pme_top_d0,timed_endpoints,8606
+pme_top_d0,wire_length_um,310931
 pme_top_e0,bench_throughput_mwps,1000
 pme_top_e0,bench_verdict_latency_cycles,17
-pme_top_e0,cell_area_um2,2361.62
+pme_top_e0,cell_area_um2,2341.55
 pme_top_e0,core_area_um2,109827
 pme_top_e0,die_area_um2,111285
 pme_top_e0,excepted_endpoints,20
 pme_top_e0,exceptions,10
-pme_top_e0,hold_slack_ns,0.006029
+pme_top_e0,hold_slack_ns,0.008189
 pme_top_e0,max_delays_ns,12.727
 pme_top_e0,period_ns,0.909
-pme_top_e0,power_mw,129.207
-pme_top_e0,setup_slack_ns,-0.026847
-pme_top_e0,synth_cells,4026
-pme_top_e0,timed_endpoints,8440
-pme_top_e0,wire_length_um,308023
+pme_top_e0,power_mw,129.317
+pme_top_e0,setup_slack_ns,0.007012
+pme_top_e0,synth_cells,4148
+pme_top_e0,timed_endpoints,8608
+pme_top_e0,wire_length_um,312270

@@ -6,24 +6,36 @@ It is built in ASAP7 as three levels: the bank partition `pme_bank` (56 prefixes
 Revisions A0 to C0 run at 1.0 GHz, and D0 is the 1.1 GHz grade, which drops into the same place in the chip and carries spare cells at every level.
 E0 adds a table write lock to D0 as a change in metal alone, made from D0's spare cells.
 
-![Routed D0 top of run 22, with spare cells, 393 x 283 um: the four banks and the result partition in one row, their SRAMs and register files drawn by kind and the standard cells shaded, with the top's own cells in the strips and channels](doc/images/pme_top_routed.png)
+![Routed D0 top of run 24, with spare cells, 393 x 283 um: the four banks and the result partition in one row, their SRAMs and register files drawn by kind and the standard cells shaded, with the top's own cells in the strips and channels](doc/images/pme_top_routed.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst) (floorplan, clocking, budgets) and [doc/interface.rst](doc/interface.rst) (ports, registers and the outcome of every collision), and the review of the plan in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-This is release 1.3 of the slice, under way, with five revisions.
-A0 is the slice as the flow builds it, B0 is A0 after one ECO round for 10 ps of hold uncertainty and 120 ps of transition, C0 adds AXI4-Lite error responses to B0 by a functional ECO on the routed B0 top, D0 is the 1.1 GHz grade, implemented anew at every level from C0's RTL and now with spare cells in its base layers, and E0 adds the table write lock to D0 in metal alone.
-A0, B0 and C0 are as released in 1.2: their figures come from run 21, one `make signoff` from a clean checkout, and run 22 rebuilt their seven final DEFs byte for byte after every change to a shared script ([runs/21](runs/21_d0_release.rst), [runs/22](runs/22_d0_spares.rst)).
-D0's figures come from run 22, which rebuilt every D0 level with spares and signed each off in the main build, and E0's from run 23, its change on run 22's D0 top ([runs/23](runs/23_e0_change.rst)), both with the scripts and settings of commit 071c452.
-Release 1.3 has not yet been rebuilt as a whole with `make signoff` from a clean checkout.
+This is release 1.3 of the slice, with five revisions.
+A0 is the slice as the flow builds it, B0 is A0 after one ECO round for 10 ps of hold uncertainty and 120 ps of transition, C0 adds AXI4-Lite error responses to B0 by a functional ECO on the routed B0 top, D0 is the 1.1 GHz grade, implemented anew at every level from C0's RTL with spare cells in its base layers, and E0 adds the table write lock to D0 in metal alone.
 
-Release 1.3 is **not signed off in full**.
-The bank and the result partition give SIGNOFF PASS in A0, B0 and D0.
-The top gives SIGNOFF OPEN in A0 to D0: every check passes but ir and drc, which are faults of the sign-off command, kept as `tool:` rows in `signoff/pending` with `make flat-ir` and `make nested-pins` standing in ([runs/signoff/](runs/signoff/)).
-E0's top is not signed off: its change misses setup at SS on the crossing from the AXI4-Lite slave into the bridge (below).
-The sign-off's drc does not check the whole die: it runs the deck on a sample of the 10 um windows, 37 of a partition's 182 and 232 of the top's 1,160, and further draws have not reached every window (below).
-The RTL of A0 and B0 is frozen at commit 6f63a59, C0's RTL is that RTL with `eco/c0/rtl.patch`, D0's RTL, frozen at commit b1d23f0, is C0's with `d0/rtl.patch`, which gates each register file's clocks by its access enables, and E0's is D0's with `e0/rtl.patch`.
+Release 1.3 mends three faults of the AXI4-Lite slave and the core reset that every revision carried: a write cut off by a core reset was carried out with the next write's data, a held read waited behind every write accepted after it, and the AXI4-Lite readies could still be open at the first edge at which the core logic was reset.
+The RTL of every revision is frozen at commit 490175b: A0 and B0 use `rtl/` as it stands, C0 applies `eco/c0/rtl.patch`, D0 applies `d0/rtl.patch` on top of C0's, and E0 applies `e0/rtl.patch` on top of D0's.
+Every level of every revision was then built again from an empty build folder with the scripts of commit 17a2084, each by its own stage (B0 by the ECO round on the new A0 levels, C0 by its change on the new B0 top, E0 by its change on the new D0 top), and each level was signed off once with `--record`.
+This is run 24 ([runs/24](runs/24_axi_reset_rebuild.rst)), made step by step in one build folder, not as one `make signoff` from a clean checkout.
+The partitions of A0, B0 and D0 came out as in earlier runs, since only the top's RTL changed, and the tops of every revision are new.
+Every figure below comes from run 24 unless another run is named.
+
+Run 24's sign-off verdicts, with setup at SS and hold at the worst corner:
+
+| Level | A0 | B0 | C0 | D0 | E0 |
+|---|---|---|---|---|---|
+| `pme_bank` | PASS, +30.1 / +11.7 ps | PASS, +26.7 / +10.3 ps | B0's | PASS, +10.8 / +6.4 ps | D0's |
+| `pme_result` | PASS, +34.9 / +12.7 ps | PASS, +34.8 / +7.7 ps | B0's | PASS, +43.5 / +10.0 ps | D0's |
+| `pme_top` | OPEN (ir, drc), +38.7 / +10.7 ps | OPEN (ir, drc), +38.7 / +8.3 ps | OPEN (ir, drc), +38.0 / +8.3 ps | OPEN (ir, drc), +42.5 / +8.1 ps | OPEN (ir, drc), +7.0 / +8.2 ps |
+
+The top is SIGNOFF OPEN in every revision only on the `tool:` rows ir and drc of `signoff/pending` (3,510, 3,614, 3,718, 3,304 and 3,304 M4.W.3 markers on nested SRAM supply pins, and 3.82%/4.30% or 1.75%/1.96% at the one node of `u_result`), with `make flat-ir` and `make nested-pins` standing in.
+The own checks of run 24 passed 22 of 22 on A0, 12 of 12 on B0, 15 of 15 on C0, 16 of 17 on D0 and 15 of 16 on E0, where `make partition-budgets` fails: the routed D0 top needs the verdict outputs 488.3 ps before the clock against the result partition's 450 ps, and the bank's read data 508.5, 452.3 and 626.2 ps against 450, which the pending list names.
+E0's flat timing meets setup at SS by 3.5 ps, and E0's crossings tolerate `axi_clk` up to 36.4 ps late and 3.5 ps early (`make REV=e0 crossing-skew`).
+
+The table of targets below still gives the figures of runs 21 to 23 and has not yet been restated for run 24; the status above and [runs/24](runs/24_axi_reset_rebuild.rst) give run 24's.
+The setup, hold, power and IR figures are estimates, since the SRAM and register file views exist only at 0.7 V and 25 C and are derated at SS.
 
 | Target | Specification | A0 | B0 | C0 | D0 | E0 |
 |---|---|---|---|---|---|---|
