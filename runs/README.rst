@@ -626,6 +626,17 @@ Overflow is counted after the global route's repair from run 13 on.
      - 2,361.6
      - `23 Revision E0 on spare cells`_
 
+   * - 24
+     - every level, A0 to E0
+     - sign-off of every level (tops OPEN on ir and drc)
+     - +7.0 (E0 top)
+     - 0
+     - +6.4 (D0 bank)
+     - 0
+     - 3,304 to 3,718 M4.W.3 at the tops
+     - 
+     - `24 AXI4-Lite slave and core reset mends, and every revision rebuilt`_
+
 .. _01 Synthesis and sizing: 01_synthesis_sizing.rst
 .. _02 First placement of every level: 02_first_placement.rst
 .. _03 Bench on the RTL as the mutation run reads it: 03_mutation_read.rst
@@ -649,3 +660,4 @@ Overflow is counted after the global route's repair from run 13 on.
 .. _21 Revision D0, and release 1.2: 21_d0_release.rst
 .. _22 D0 with spare cells: 22_d0_spares.rst
 .. _23 Revision E0 on spare cells: 23_e0_change.rst
+.. _24 AXI4-Lite slave and core reset mends, and every revision rebuilt: 24_axi_reset_rebuild.rst

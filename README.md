@@ -19,7 +19,7 @@ Release 1.3 mends three faults of the AXI4-Lite slave and the core reset that ev
 The RTL of every revision is frozen at commit 490175b: A0 and B0 use `rtl/` as it stands, C0 applies `eco/c0/rtl.patch`, D0 applies `d0/rtl.patch` on top of C0's, and E0 applies `e0/rtl.patch` on top of D0's.
 Every level of every revision was then built again from an empty build folder with the scripts of commit 17a2084, each by its own stage (B0 by the ECO round on the new A0 levels, C0 by its change on the new B0 top, E0 by its change on the new D0 top), and each level was signed off once with `--record`.
 This is run 24 ([runs/24](runs/24_axi_reset_rebuild.rst)), made step by step in one build folder, not as one `make signoff` from a clean checkout.
-The partitions of A0, B0 and D0 came out as in earlier runs, since only the top's RTL changed, and the tops of every revision are new.
+Only the top's RTL changed, so A0's partitions came out byte for byte as in run 22 and B0's and D0's partitions with run 22's sign-off figures, and the tops of every revision are new.
 Every figure below comes from run 24 unless another run is named.
 
 Run 24's sign-off verdicts, with setup at SS and hold at the worst corner:
@@ -31,7 +31,7 @@ Run 24's sign-off verdicts, with setup at SS and hold at the worst corner:
 | `pme_top` | OPEN (ir, drc), +38.7 / +10.7 ps | OPEN (ir, drc), +38.7 / +8.3 ps | OPEN (ir, drc), +38.0 / +8.3 ps | OPEN (ir, drc), +42.5 / +8.1 ps | OPEN (ir, drc), +7.0 / +8.2 ps |
 
 The top is SIGNOFF OPEN in every revision only on the `tool:` rows ir and drc of `signoff/pending` (3,510, 3,614, 3,718, 3,304 and 3,304 M4.W.3 markers on nested SRAM supply pins, and 3.82%/4.30% or 1.75%/1.96% at the one node of `u_result`), with `make flat-ir` and `make nested-pins` standing in.
-The own checks of run 24 passed 22 of 22 on A0, 12 of 12 on B0, 15 of 15 on C0, 16 of 17 on D0 and 15 of 16 on E0, where `make partition-budgets` fails: the routed D0 top needs the verdict outputs 488.3 ps before the clock against the result partition's 450 ps, and the bank's read data 508.5, 452.3 and 626.2 ps against 450, which the pending list names.
+The own checks of run 24 passed 22 of 22 on A0, 12 of 12 on B0, 15 of 15 on C0, 16 of 17 on D0 and 15 of 16 on E0, where `make partition-budgets` fails: the routed D0 top needs the verdict outputs 488.3 ps before the clock against the result partition's 450 ps, and the bank's read data 508.5, 452.3 and 626.2 ps against 450 (E0: 488.0, 509.3 and 626.3 ps), which the pending list names.
 E0's flat timing meets setup at SS by 3.5 ps, and E0's crossings tolerate `axi_clk` up to 36.4 ps late and 3.5 ps early (`make REV=e0 crossing-skew`).
 
 The table of targets below still gives the figures of runs 21 to 23 and has not yet been restated for run 24; the status above and [runs/24](runs/24_axi_reset_rebuild.rst) give run 24's.
