@@ -5,7 +5,7 @@ Each row is one run that decided something, with its record.
 Timing is at SS (0.63 V, 100 C) with scan flops, clock gates, 5% OCV, 10% on the SRAMs and the specification's uncertainty.
 Runs 01 to 06 stop at placement: their timing is on ideal clocks and placement parasitics, hold is the worst hold slack at SS, and overflow and DRC are not measured.
 Run 07 gives sign-off's figures on the routed layouts: propagated clocks, extracted parasitics, setup at SS and hold at the worst of SS, TT and FF, and the router's markers.
-Runs 13 and 14 give the flow's own final reports (hold at FF), run 16 sign-off's figures on B0 layouts built with 4 threads, runs 17 and 18 sign-off's figures of A0 and B0 from clean rebuilds, with B0's 10 ps of hold uncertainty in the B0 rows, run 19 those of A0, B0 and C0, with B0's constraints in the C0 row, runs 20 and 21 those of D0 at 1.1 GHz with D0's constraints, run 20 in the main build and run 21 from a clean checkout, which gave every A0, B0 and C0 level run 19's figures again, run 22 those of D0 with spare cells and run 23 those of E0, both in the main build.
+Runs 13 and 14 give the flow's own final reports (hold at FF), run 16 sign-off's figures on B0 layouts built with 4 threads, runs 17 and 18 sign-off's figures of A0 and B0 from clean rebuilds, with B0's 10 ps of hold uncertainty in the B0 rows, run 19 those of A0, B0 and C0, with B0's constraints in the C0 row, runs 20 and 21 those of D0 at 1.1 GHz with D0's constraints, run 20 in the main build and run 21 from a clean checkout, which gave every A0, B0 and C0 level run 19's figures again, run 22 those of D0 with spare cells and run 23 those of E0, both in the main build, run 24 those of every revision in the main build, run 25 the same from a clean checkout, and run 26 those of E0 built again.
 Overflow is counted after the global route's repair from run 13 on.
 
 .. list-table::
@@ -637,6 +637,28 @@ Overflow is counted after the global route's repair from run 13 on.
      - 
      - `24 AXI4-Lite slave and core reset mends, and every revision rebuilt`_
 
+   * - 25
+     - every level, A0 to E0
+     - one make signoff from a clean checkout (tops OPEN on ir and drc)
+     - +6.2 (E0 top)
+     - 0
+     - +6.4 (D0 bank)
+     - 0
+     - 3,304 to 3,718 M4.W.3 at the tops
+     - 
+     - `25 Clean rebuild of release 1.3, and E0's stage made repeatable`_
+
+   * - 26
+     - top E0
+     - E0's stage with the mapper's cost in name order, sign-off OPEN on ir and drc
+     - +7.0
+     - 0
+     - +8.2
+     - 0
+     - 3,304 M4.W.3
+     - 2,341.6
+     - `25 Clean rebuild of release 1.3, and E0's stage made repeatable`_
+
 .. _01 Synthesis and sizing: 01_synthesis_sizing.rst
 .. _02 First placement of every level: 02_first_placement.rst
 .. _03 Bench on the RTL as the mutation run reads it: 03_mutation_read.rst
@@ -661,3 +683,4 @@ Overflow is counted after the global route's repair from run 13 on.
 .. _22 D0 with spare cells: 22_d0_spares.rst
 .. _23 Revision E0 on spare cells: 23_e0_change.rst
 .. _24 AXI4-Lite slave and core reset mends, and every revision rebuilt: 24_axi_reset_rebuild.rst
+.. _25 Clean rebuild of release 1.3, and E0's stage made repeatable: 25_clean_rebuild.rst
