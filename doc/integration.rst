@@ -11,15 +11,17 @@ A0 is the slice as built by the flow, and B0 is A0 after one ECO round on each r
 The ECO keeps the outline, pins, power grid, clock tree and scan order, so the outline, pin map, supplies and scan chains below hold for both revisions, and the tables give A0 and B0 side by side wherever a figure differs.
 C0 is B0 with AXI4-Lite error responses, made by a functional ECO on the routed B0 top that keeps B0's partitions as they are.
 D0 is the 1.1 GHz grade with C0's function, built anew at every level with spare cells in its base layers, and it keeps A0's outline, pins and supply straps.
-E0 is D0 with a table write lock, made in metal alone from D0's spare cells, and it is not signed off, because its sign-off fails on a stale row of the pending list (see `Revision E0`_).
+E0 is D0 with a table write lock, made in metal alone from D0's spare cells.
+No revision is signed off, because every top, E0's included, stands at SIGNOFF OPEN on the ir and drc checks of the sign-off command (see `Open items`_).
 What C0 changes for you is in `Revision C0`_, what D0 changes in `Revision D0`_ and what E0 changes in `Revision E0`_, and everything else in this guide holds for C0 as for B0.
 
 This guide goes with release 1.3 of the slice, which mends three faults of the AXI4-Lite slave and the core reset in the RTL of every revision.
-Every figure below comes from run 24 unless another run is named.
-Run 24 built every level of every revision again from an empty build folder, step by step in one build folder with the scripts of commit 17a2084, and signed each level off once with ``--record`` (8 threads). It is not one ``make signoff`` from a clean checkout.
-The final DEFs of A0's partitions are byte for byte those of runs 18, 19 and 22, and B0's partitions give the same sign-off figures as before, so the partition figures that name run 18 hold for run 24 too.
-The tops of every revision are new.
-The hand-off views, their sizes and the read-back check in `Hand-off views`_ come from ``make views`` at commit cef2fd4 on run 18's layouts, C0's from ``make views`` on C0's layout, and D0's from ``make views`` on run 22's layouts, and they have not been written again from run 24's layouts.
+Every figure below comes from run 25 unless another run is named.
+Run 25 was one ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit c177b70 with an empty build folder (8 threads), which built every level of every revision and signed each level off once, in 124 min.
+It ended with exit status 1, because ``make REV=d0 layout-checks`` and ``make REV=e0 layout-checks`` fail on partition-budgets, as ``signoff/pending`` states.
+Run 25 gave exactly run 24's sign-off figures for A0 to D0. E0's top came out 0.8 ps apart, because E0's stage then followed Python's hash seed, so run 26 built E0's top again with the stage fixed (commit 7ab8fb1), and every E0 figure below is run 26's, which equals run 24's.
+A0's and B0's partitions give the same sign-off figures as in run 18, so the partition figures that name run 18 still describe them.
+The hand-off views, their sizes and the read-back check in `Hand-off views`_ come from ``make views`` on run 25's layouts, which wrote all five revisions in 4 min 15 s.
 What you see at the ports and registers is specified in *Chinhoyi-PME ports and registers*, and the floorplan, clocking and budgets are derived in the *Chinhoyi-PME plan*.
 
 Outline
@@ -53,7 +55,7 @@ The abstract LEF of each level blocks every layer that the level uses over its w
 The partitions stand in one row from west to east, ``u_bank0``, ``u_bank1``, ``u_result``, ``u_bank2`` and ``u_bank3``, each 12.0 um above the south edge.
 The east banks are mirrored (MY), so that every bank's event pins face the result partition.
 The strips between the row and the die edges hold the top's own logic: ingress and the AXI4-Lite slave in the north strip, the verdict path and the scan ports in the south strip, and the two pass-through stages in the west and east strips.
-The outlines and origins are the same in the A0, B0 and C0 layouts of run 24, and unchanged from run 17.
+The outlines and origins are the same in the A0, B0 and C0 layouts, and unchanged since run 17.
 
 .. list-table::
    :header-rows: 1
@@ -87,9 +89,9 @@ Pin map
 -------
 
 The pins follow the data flow. Payload and AXI4-Lite enter on the north edge, the verdict and scan leave on the south edge, and the packet-buffer bus crosses from the west edge to the east edge.
-The table below and the supply table in `Supplies and IR drop`_ are generated from run 24's routed A0 top by ``python3 flow/pin_map.py build/pme_top/final.def pins.csv --tables pins.rst``, which groups the pins by bus and edge.
+The table below and the supply table in `Supplies and IR drop`_ are generated from run 25's routed A0 top by ``python3 flow/pin_map.py build/pme_top/final.def pins.csv --tables pins.rst``, which groups the pins by bus and edge.
 The new AXI4-Lite slave and core reset moved pins along the north and south edges, so the pin table differs from that of runs 17 and 18, while the supply table is unchanged.
-The tops of B0, C0, D0 and E0 in run 24 give the same tables and the same pin file, byte for byte.
+The tops of B0, C0, D0 and E0 give the same tables and the same pin file, byte for byte.
 The position of every single pin is in ``LEVEL.pins.csv`` of the hand-off folder, which ``make views`` writes with the same script.
 A position is the pin's centre along its edge, counted from the west end of a north or south edge and from the south end of a west or east edge.
 
@@ -378,7 +380,7 @@ Most of the top's drop builds up along the M7 segments between the feed points, 
 
 The specification allows 2% static drop per rail, and the drops of the levels add, so the budget is shared out between them.
 At the typical corner's 0.70 V, 2% is 14 mV.
-The table gives run 24's figures, and C0's are those of B0.
+C0's figures are those of B0.
 
 .. list-table::
    :header-rows: 1
@@ -405,7 +407,7 @@ The table gives run 24's figures, and C0's are those of B0.
      - the same
 
 ``make flat-ir`` solves the whole slice with each partition's cells and macros where they are drawn, and then solves it again with the partition's layers below its M5 pins held ideal, which splits the drop at each partition into the top's grid and the partition's own share.
-It takes each level's power from that level's sign-off run, 151.6 mW in all for A0 and for B0 in run 24.
+It takes each level's power from that level's sign-off run, 151.6 mW in all for A0 and for B0.
 The sign-off's own IR check of the top puts each partition's whole power on one node at the instance's centre, which overstates the drop there.
 That item is open as a fault of the sign-off command, and ``make flat-ir`` stands in for it (see `Open items`_).
 
@@ -413,7 +415,7 @@ That item is open as a fault of the sign-off command, and ``make flat-ir`` stand
    :header-rows: 1
 
    * - Level
-     - Power in the sign-off's analysis of the testbench workload, run 24, A0
+     - Power in the sign-off's analysis of the testbench workload, A0
      - B0
    * - ``pme_bank``, each instance
      - 18.6 mW
@@ -426,7 +428,7 @@ That item is open as a fault of the sign-off command, and ``make flat-ir`` stand
      - 151.6 mW
 
 The SRAMs have typical timing and power views only, so every SRAM timing and power figure is an estimate.
-The specification assumes 2.0 mW for each ``fakeram_256x128`` and 0.9 mW for each ``fakeregfile_128x64``, and the kit's views give more (at least 2.82 mW and 5.51 mW in run 18, ``make macro-power``), so the power and IR figures above are on the safe side of that assumption.
+The specification assumes 2.0 mW for each ``fakeram_256x128`` and 0.9 mW for each ``fakeregfile_128x64``, and the kit's views give more (at least 2.82 mW and 5.51 mW, ``make macro-power``), so the power and IR figures above are on the safe side of that assumption.
 
 Clocks
 ------
@@ -453,7 +455,7 @@ Clocks
 
 The constraints declare ``axi_clk`` as ``core_clk`` divided by two at the slice's pins, and the paths between the two clocks are single-cycle paths without a synchronizer.
 You must therefore deliver ``axi_clk`` in phase with ``core_clk`` at the pins, and any skew between the two pins comes out of those paths.
-The table gives the skew that each revision's routed top tolerates, from the worst setup and hold slack of the crossings on its sign-off wires (``make REV=a0 crossing-skew``, and ``b0`` to ``d0``, run 24).
+The table gives the skew that each revision's routed top tolerates, from the worst setup and hold slack of the crossings on its sign-off wires (``make REV=a0 crossing-skew``, and ``b0`` to ``e0``).
 
 .. list-table::
    :header-rows: 1
@@ -473,12 +475,12 @@ The table gives the skew that each revision's routed top tolerates, from the wor
    * - D0
      - 36.3 ps
      - 81.0 ps
-   * - E0
-     - not run
-     - not run
+   * - E0, run 26
+     - 36.4 ps
+     - 3.5 ps
 
 C0's early limit comes from the hold slack of its crossings from ``axi_clk`` into ``core_clk`` at FF.
-``make REV=e0 crossing-skew`` was not run on run 24's E0 top, so take D0's figures for E0 only as a guide.
+E0's early limit is far below D0's, so do not take D0's figures for E0.
 ``pb_clk`` has no timed path to the other two clocks.
 
 Each partition's tree is a design figure, targeted at 250 ps at SS, and the two partitions must lie within 20 ps of each other.
@@ -544,21 +546,25 @@ The top's tree was built against the partitions' routed Liberty views, which are
      - 220.8
      - 168.9
      - 139.7
-   * - ``pme_top``, ``core_clk``, ideal edge (``.latency``), run 18
-     - 304.9
-     - 229.0
-     - 186.4
-     - 305.0
-     - 229.0
-     - 186.4
+   * - ``pme_top``, ``core_clk``, ideal edge (``.latency``)
+     - 331.8
+     - 250.5
+     - 203.9
+     - 331.8
+     - 250.5
+     - 203.9
 
 Every figure is a mean register arrival, taken midway between the early and the late arrival under the constraints' 5% derates.
-The routed rows are those that the final stage of each level reports on its routed database (``build/LEVEL/final.log``, and ``build/LEVEL_b0/final.log`` for B0), for the partitions in run 18 and for the top in run 24.
-The partitions came out of runs 18 and 24 with the same figures as in run 17, and they lie 11.8 ps apart at SS in A0 and 11.6 ps in B0, within their 20 ps.
-The B0 round keeps every clock net and its driver, so the top's trees arrive as in A0.
-D0's top reports 339.2 ps and 206.4 ps for ``core_clk``, 331.9 ps and 193.4 ps for ``axi_clk`` and 286.5 ps and 178.5 ps for ``pb_clk`` at SS and FF (run 24).
-The ideal-edge rows are the ``LEVEL_CORNER.latency`` files of the hand-off views (``make views`` at commit cef2fd4 on run 18's layouts), and the partitions' files are the same as those of the routed views that the top's layout read.
-The top's row describes run 18's top, because the views have not been written from run 24's top.
+The routed rows are those that the final stage of each level reports on its routed database (``build/LEVEL/final.log``, and ``build/LEVEL_b0/final.log`` for B0).
+The partitions give the same figures as in runs 17, 18 and 24, and they lie 11.8 ps apart at SS in A0 and 11.6 ps in B0, within their 20 ps.
+The B0 round keeps every clock net and its driver, so the top's trees arrive as in A0, and C0's top (``build/pme_top_c0/final.log``) reports the same figures.
+D0's top reports 339.2 ps and 206.4 ps for ``core_clk``, 331.9 ps and 193.4 ps for ``axi_clk`` and 286.5 ps and 178.5 ps for ``pb_clk`` at SS and FF (``build/pme_top_d0/final.log``).
+E0's top in run 26 reports 339.4 ps and 206.5 ps for ``core_clk``, 332.0 ps and 193.5 ps for ``axi_clk`` and D0's figures for ``pb_clk`` (``build/pme_top_e0/final.log``).
+D0's partitions report 234.2 ps for the bank and 246.8 ps for the result partition at SS, 12.6 ps apart.
+
+The ideal-edge rows are the ``LEVEL_CORNER.latency`` files of the hand-off views (``build/views/REV/LEVEL/``), and the partitions' files are the same as those of the routed views that the top's layout read.
+The top's row replaces that of run 18's top (304.9 ps, 229.0 ps and 186.4 ps at SS, TT and FF in A0), which predates the mends of release 1.3.
+D0's views give 222.3 ps, 166.8 ps and 135.4 ps for the bank, 232.8 ps, 175.5 ps and 142.8 ps for the result partition and 328.7 ps, 247.5 ps and 201.5 ps for the top at SS, TT and FF, and E0's top in run 26 gives 328.9 ps, 247.6 ps and 201.7 ps.
 
 The views are written without the constraints' ``set_driving_cell`` lines, because the timing model would otherwise count the driver into every arc.
 The clock pin therefore sees an ideal edge in the session that writes the views, while the routed and sign-off figures are timed behind the constraints' ``BUFx4_ASAP7_75t_R``.
@@ -581,13 +587,14 @@ The same session, run on run 18's bank at SS with each difference put back in tu
      - 223.6, the sign-off's figure
 
 The extraction, which hands the timer no coupling capacitance, accounts for about 1 ps, and the ideal edge at the clock pin for the rest.
+Run 25's bank gives the same figures as written (212.4 ps), routed (222.5 ps) and at sign-off (223.6 ps).
 
 The Liberty view carries the tree as clock-tree-path arcs of its clock pin (``min_clock_tree_path`` and ``max_clock_tree_path``), which are tables over the input transition.
 At SS the bank's max rise arc goes from 247.0 ps at 0 ps of transition to 275.0 ps at 179 ps.
 In your timing the timer takes the real transition at the pin from these tables, so the Liberty view needs no correction, and only the ``.latency`` file gives the ideal-edge figure.
 Time the slice with its Liberty view, or with its netlist and SPEF where the margin matters.
-When you balance your tree with the slice's ``core_clk`` pin as a sink, take ``pme_top_CORNER.latency`` and add the growth of the top's ``max_clock_tree_path`` arc from 0 ps to the transition that your tree delivers at the pin (at SS, about 5.8 ps at 20 ps and 10.8 ps at 40 ps).
-Do not use the sign-off's figure there (321.6 ps for the top at SS in run 18), because it includes the delay of the constraints' driving cell, which in your chip is part of your tree.
+When you balance your tree with the slice's ``core_clk`` pin as a sink, take ``pme_top_CORNER.latency`` and add the growth of the top's ``max_clock_tree_path`` arc from 0 ps to the transition that your tree delivers at the pin (at SS, about 5.7 ps at 20 ps and 10.6 ps at 40 ps).
+Do not use the sign-off's figure there (353.6 ps for the A0 top at SS), because it includes the delay of the constraints' driving cell, which in your chip is part of your tree.
 
 The slice's port budgets count from the mean clock arrival at its own registers, which is the pin arrival plus the slice's insertion delay.
 Your registers that exchange data with the slice get the full budgets below when your tree clocks them at that same time, which you get by balancing the slice's clock pins with that latency as a sink of your tree.
@@ -736,8 +743,8 @@ In functional mode both are 0.
      - ``pb_clk``
      - 1,062
 
-The lengths are those that the stitching step of each level reports in run 24 (``build/LEVEL/scan_chains.txt``), where the partitions' are those of run 17 and the top's grew with the AXI4-Lite slave's held write data and the core reset's hold.
-The scan shift of ``make layout-checks`` shifted through every chain at these lengths in the routed netlists of A0, B0 and C0 in run 24, and the chain order of C0's top equals B0's.
+The lengths are those that the stitching step of each level reports (``build/LEVEL/scan_chains.txt``), where the partitions' are those of run 17 and the top's grew with the AXI4-Lite slave's held write data and the core reset's hold.
+The scan shift of ``make layout-checks`` shifted through every chain at these lengths in the routed netlists of A0, B0 and C0, and the chain order of C0's top equals B0's.
 A load takes the longest chain's length times 10 ns, 1,468 × 10 ns = 14.7 us, and the ``pb_clk`` chain can't be split, since that clock has one chain.
 Each chain's scan input and output are ports of the slice, and ``scan_en`` reaches every partition.
 The budgets of the scan ports are in `Port budgets`_.
@@ -798,12 +805,12 @@ The verdict latency is A0's, 17 cycles of ``core_clk`` from the last word to the
 The slice accepts one word per cycle on the workload, 1,100 Mwords/s at 1.1 GHz.
 The testbench's ``throughput_mwps`` figure counts accepted words per 1,000 cycles, so it reads 1000.0 at any clock, and the figure is held to 781.25, which at 1.1 GHz is the stricter bar.
 
-The D0 top draws 129.3 mW on the testbench's workload in the sign-off of run 24, with each partition's own power inside it.
+The D0 top draws 129.3 mW on the testbench's workload in the sign-off, with each partition's own power inside it.
 The result partition's eight register files are clocked only on an access (``d0/rtl.patch``), which takes the partition from 62.9 mW at 1.0 GHz in A0 to 28.8 mW at 1.1 GHz, counting each register file at the specification's 0.99 mW where its gated Liberty power is 0.14 to 0.22 mW.
-``make REV=d0 flat-ir`` gives 0.69% on VDD and 0.62% on VSS for the whole slice against 2%, 0.23% for the top's grid to ``u_result``'s pins against 1.2%, and at most 0.46% for a partition's own grid against 0.8% (run 24).
+``make REV=d0 flat-ir`` gives 0.69% on VDD and 0.62% on VSS for the whole slice against 2%, 0.23% for the top's grid to ``u_result``'s pins against 1.2%, and at most 0.46% for a partition's own grid against 0.8%.
 The M7 straps and the feed points of `Supplies and IR drop`_ hold for D0, and no strap was strengthened.
 
-.. list-table:: D0 at sign-off (run 24, setup at SS and hold at the worst corner, in ``func``)
+.. list-table:: D0 at sign-off (setup at SS and hold at the worst corner, in ``func``)
    :header-rows: 1
 
    * - Level
@@ -829,8 +836,9 @@ The M7 straps and the feed points of `Supplies and IR drop`_ hold for D0, and no
 
 The partitions are sized from their own cell area with their spares at 50% and 54%, the bank at D0's 257.04 um height and the result partition 62.424 um wide, and the four channels are 11.760 um wide.
 Their port budgets follow A0's split of the shorter period: a partition input driven from one top register across the die keeps 381.7 ps inside the partition, and the other groups are in the partitions' constraints (``constraints/LEVEL.d0.func.sdc``).
-D0's hand-off SDC of each partition is written in OpenSTA against the register that sign-off takes, so read back it gives the sign-off's setup slack (``make REV=d0 LEVEL=pme_bank handoff-sdc``: +10.8 ps for the bank and +43.5 ps for the result partition, each as sign-off, on run 22's layouts).
-The result partition takes ``vd_ready`` at 530 ps after the clock, the slice's 450 ps outside plus the top's port buffer and reset gate and a margin, and the D0 top delivers it at 522.3 ps (``make REV=d0 partition-budgets``, run 24).
+D0's hand-off SDC of each partition is written in OpenSTA against the register that sign-off takes, and the session of ``make views`` that writes it reports the sign-off's setup slack, +10.8 ps for the bank and +43.5 ps for the result partition (``build/views/d0/logs/LEVEL_budgets_func.log``).
+``make REV=d0 LEVEL=pme_bank handoff-sdc`` times a written file in the same way.
+The result partition takes ``vd_ready`` at 530 ps after the clock, the slice's 450 ps outside plus the top's port buffer and reset gate and a margin, and the D0 top delivers it at 522.3 ps (``make REV=d0 partition-budgets``).
 The verdict outputs keep the slice's 450 ps as their budget, and the D0 top takes 488.3 ps after the result partition's pins for them, so that check fails (see `Open items`_).
 
 Revision E0
@@ -849,9 +857,9 @@ Program E0 in this order:
 Everything else at the ports is as in D0: with the lock clear, E0 behaves as D0, and E0 has D0's outline, pins, partitions, clocks, budgets and scan chains.
 The lock is a spare flop on ``axi_clk`` that already stood in the ``axi_clk`` chain, so the chain order is D0's and the lock is scanned in place.
 
-The change uses 54 of the top's spare cells and leaves 1,311 for later changes, as run 24 gives them (``build/pme_top_e0/reports/eco/e0.rpt``):
+The change uses 54 of the top's spare cells and leaves 1,311 for later changes (``build/pme_top_e0/reports/eco/e0.rpt``):
 
-.. list-table:: Spare cells of the E0 top (run 24)
+.. list-table:: Spare cells of the E0 top
    :header-rows: 1
 
    * - Kind
@@ -876,11 +884,17 @@ The change uses 54 of the top's spare cells and leaves 1,311 for later changes, 
      - 4
      - 101
 
-The change adds 53 nets and reroutes 47 (1,538.2 um of wire) on M2 to M7, and no base-layer cell of D0 is changed, added or removed.
+The change adds 53 nets and reroutes 47 (1,538.2 um of wire) on M2 to M7 in four passes of the stage, and no base-layer cell of D0 is changed, added or removed.
 The partitions keep their own spares, 54 groups in each bank and 31 in the result partition, all unused.
-In run 24 the E0 top meets setup at SS (+7.0 ps) and hold (+8.2 ps), and its ir and drc checks are open as at the D0 top.
-The sign-off still gives SIGNOFF FAIL, because ``signoff/pending`` keeps run 23's row for E0's setup miss, under which nothing now fails, so E0 is not signed off and its hand-off views are not written.
-E0's own checks (``make REV=e0 layout-checks``) were not run on run 24's E0 top.
+
+The E0 top of run 26 meets setup at SS (+7.0 ps) and hold (+8.2 ps at FF), and it stands at SIGNOFF OPEN on its ir and drc checks alone, as the D0 top does, with its 28 other checks passed.
+Its worst data transition at SS is 101.6 ps, at ``spare_103_inv_1/A``, against 120 ps.
+Run 25's stage chose other spares for the same logic and gave +6.2 ps and +8.1 ps.
+Flat timing across the levels passes on E0 with the least setup slack of the five revisions (see `Open items`_).
+``make REV=e0 layout-checks`` passes 15 of its 16 steps, ``make flat-ir`` and ``make nested-pins`` among them, and fails on partition-budgets as D0 does.
+The verdict group leaves ``u_result`` 488.0 ps before the clock, and ``rb_rdata`` and ``rb_ack`` leave ``u_bank0`` and ``u_bank3`` 509.3 ps and 626.3 ps before it, against 450 ps, while ``vd_ready`` arrives at 522.5 ps, within its 530 ps.
+
+``make views`` writes E0's views of the top alone into ``build/views/e0/pme_top/``, made with D0's partition views, so you take the partitions' views from ``build/views/d0/``.
 
 Hand-off views
 --------------
@@ -890,7 +904,7 @@ A0 comes from ``build/LEVEL/``, B0 from the ECO's ``build/LEVEL_b0/``, C0's top 
 The target fails on the first level whose database, GDS or constraints are missing and names the file, so a hand-off never goes out short of a level.
 ``make views REVISIONS=a0`` builds A0 alone, and ``REVISIONS="a0 b0"`` leaves C0 to E0 out.
 The target never routes a level, so you route and sign off first (``make signoff``).
-The top's Liberty and LEF views are made with its partitions' hand-off views of the same revision.
+The top's Liberty and LEF views are made with its partitions' hand-off views of the same revision, which for C0 are B0's and for E0 are D0's.
 
 .. list-table::
    :header-rows: 1
@@ -928,9 +942,9 @@ They keep the driving cells and loads, set every clock as propagated, and give e
 B0 takes the constraints ``constraints/LEVEL.b0.func.sdc`` and ``constraints/LEVEL.b0.shift.sdc``.
 Times are in ps and capacitances in fF, as in the kit's Liberty views.
 
-The sizes below are those that ``make views`` wrote at commit cef2fd4 on run 18's layouts, in 1 min 33 s for both revisions.
-The files came to 411.1 MB for A0 and 410.4 MB for B0 (``du -sh`` gives 393M and 392M for the two folders), where MB and kB are 10\ :sup:`6` and 10\ :sup:`3` bytes.
-B0's Liberty tables end at B0's 120 ps transition limit instead of 180 ps, so its Liberty files are smaller.
+The sizes below are those that ``make views`` wrote on run 25's layouts, in 4 min 15 s for all five revisions.
+The files came to 398.6 MB for A0, 398.0 MB for B0, 199.7 MB for C0's top, 418.8 MB for D0 and 207.7 MB for E0's top (``du -sh`` gives 381M, 380M, 191M, 400M and 199M for the five folders), where MB and kB are 10\ :sup:`6` and 10\ :sup:`3` bytes.
+B0's Liberty tables end at B0's 120 ps transition limit instead of 180 ps, so its Liberty files are smaller, and the same holds for C0, D0 and E0, which keep that limit.
 
 .. list-table::
    :header-rows: 1
@@ -942,7 +956,7 @@ B0's Liberty tables end at B0's 120 ps transition limit instead of 180 ps, so it
    * - GDS, MB
      - 58.3 / 58.4
      - 34.2 / 34.3
-     - 170.1 / 170.4
+     - 167.1 / 167.3
    * - LEF, kB
      - 26.6 / 26.6
      - 57.5 / 57.5
@@ -950,60 +964,132 @@ B0's Liberty tables end at B0's 120 ps transition limit instead of 180 ps, so it
    * - Liberty SS, MB
      - 0.47 / 0.42
      - 1.09 / 0.97
-     - 3.93 / 3.69
+     - 3.78 / 3.54
    * - Liberty TT, MB
      - 0.47 / 0.41
      - 1.08 / 0.96
-     - 3.84 / 3.61
+     - 3.70 / 3.47
    * - Liberty FF, MB
      - 0.48 / 0.43
      - 1.11 / 1.00
-     - 3.82 / 3.60
+     - 3.65 / 3.43
    * - Netlist, MB
      - 4.24 / 4.25
      - 2.63 / 2.63
-     - 1.56 / 1.58
+     - 1.46 / 1.48
    * - SPEF, MB
      - 54.5 / 54.6
      - 39.4 / 39.4
-     - 27.7 / 27.8
+     - 18.9 / 19.0
    * - SDC ``func``, kB
      - 70.8 / 70.8
      - 160.7 / 160.7
-     - 596.7 / 596.7
+     - 595.9 / 595.9
    * - SDC ``shift``, kB
      - 70.9 / 70.9
      - 161.0 / 161.0
-     - 597.9 / 597.9
+     - 597.1 / 597.1
    * - Pin map, kB
      - 6.9 / 6.9
      - 15.7 / 15.7
      - 62.2 / 62.2
 
-The partitions' LEF and Liberty files in ``build/views/a0/`` are the same, byte for byte, as the routed partition views that the top's layout read (``build/pme_bank/views/`` and ``build/pme_result/views/``), and those in ``build/views/b0/`` as the views in ``build/pme_bank_b0/views/`` and ``build/pme_result_b0/views/``.
+C0 and E0 hold only the top, and their partitions are B0's and D0's.
 
-The A0 sets of the bank and the top from that ``make views`` were read back into the open timer, OpenSTA's ``sta`` (version 3.1.0), all from the same ``build/views/a0/`` folder.
-The script below was run as ``sta -no_init -no_splash -exit read_back.tcl``, once for each level.
-It reads the kit's SS Liberty files (every file of ``SS_LIBS`` in the Makefile, and ``fakeram_256x128.lib`` and ``fakeregfile_128x64.lib`` from the same folder), and for the top also the partitions' SS Liberty views.
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - ``pme_bank``, D0
+     - ``pme_result``, D0
+     - ``pme_top``, C0
+     - ``pme_top``, D0
+     - ``pme_top``, E0
+   * - GDS, MB
+     - 61.3
+     - 37.4
+     - 167.3
+     - 171.9
+     - 172.0
+   * - LEF, kB
+     - 26.6
+     - 57.4
+     - 232.4
+     - 232.4
+     - 232.4
+   * - Liberty SS, MB
+     - 0.43
+     - 0.98
+     - 3.55
+     - 3.60
+     - 3.60
+   * - Liberty TT, MB
+     - 0.42
+     - 0.97
+     - 3.48
+     - 3.51
+     - 3.51
+   * - Liberty FF, MB
+     - 0.43
+     - 0.98
+     - 3.44
+     - 3.45
+     - 3.45
+   * - Netlist, MB
+     - 4.88
+     - 2.88
+     - 1.48
+     - 1.66
+     - 1.66
+   * - SPEF, MB
+     - 57.1
+     - 43.0
+     - 19.0
+     - 21.9
+     - 22.0
+   * - SDC ``func``, kB
+     - 72.6
+     - 155.6
+     - 595.9
+     - 594.5
+     - 594.5
+   * - SDC ``shift``, kB
+     - 68.6
+     - 155.9
+     - 597.1
+     - 595.7
+     - 595.7
+   * - Pin map, kB
+     - 6.9
+     - 15.7
+     - 62.2
+     - 62.2
+     - 62.2
+
+The partitions' LEF, Liberty and ``.latency`` files in ``build/views/a0/`` are the same, byte for byte, as the routed partition views that the top's layout read (``build/pme_bank/views/`` and ``build/pme_result/views/``).
+The same holds for ``build/views/b0/`` against ``build/pme_bank_b0/views/`` and ``build/pme_result_b0/views/``, and for ``build/views/d0/`` against ``build/pme_bank_d0/views/`` and ``build/pme_result_d0/views/``.
+
+The A0 sets of the bank and the top, and D0's three sets, were read back into the open timer, OpenSTA's ``sta`` (version 3.1.0), each from its own revision's folder.
+B0, C0 and E0 were not read back.
+The script below was run from the top of the checkout as ``/usr/bin/time -v sta -no_init -no_splash -exit read_back.tcl``, once for each level, with ``$rev`` and ``$level`` set to the revision and the level.
+It reads the kit's SS Liberty files (every file of ``SS_LIBS`` in the Makefile, and ``fakeram_256x128.lib`` and ``fakeregfile_128x64.lib`` from the same folder), and for the top also the partitions' SS Liberty views of the same revision.
 
 .. code-block:: tcl
 
    # for each file of SS_LIBS, fakeram_256x128.lib and fakeregfile_128x64.lib
    read_liberty $file
    # the top only
-   read_liberty build/views/a0/pme_bank/pme_bank_ss.lib
-   read_liberty build/views/a0/pme_result/pme_result_ss.lib
+   read_liberty build/views/$rev/pme_bank/pme_bank_ss.lib
+   read_liberty build/views/$rev/pme_result/pme_result_ss.lib
 
-   read_verilog build/views/a0/$level/$level.v
+   read_verilog build/views/$rev/$level/$level.v
    link_design $level
-   read_spef build/views/a0/$level/$level.spef
-   read_sdc build/views/a0/$level/$level.func.sdc
+   read_spef build/views/$rev/$level/$level.spef
+   read_sdc build/views/$rev/$level/$level.func.sdc
 
    report_worst_slack -max -digits 1
    report_worst_slack -min -digits 1
    report_parasitic_annotation -report_unannotated
-
-The bank took 32 s and 0.69 GB, and the top 13 s and 0.45 GB.
 
 .. list-table::
    :header-rows: 1
@@ -1011,41 +1097,63 @@ The bank took 32 s and 0.69 GB, and the top 13 s and 0.45 GB.
    * - Level
      - Setup slack at SS
      - Hold slack at SS
-     - Drivers without parasitics
-     - Warnings
-   * - ``pme_bank``
+     - Sign-off at SS, setup / hold
+     - Run time, memory
+   * - ``pme_bank``, A0
      - +22.0 ps
      - +32.8 ps
-     - 9, six ``INVx1`` and three full-adder carry outputs that drive nothing
-     - none from the design
-   * - ``pme_top``
-     - +66.8 ps
-     - +32.7 ps
-     - 5, the port buffers of the unread inputs ``axi_wstrb`` and ``scan_mode``
-     - the ``axi_clk`` pin has no path from ``core_clk``
+     - +30.1 / +31.9 ps
+     - 20 s, 0.69 GB
+   * - ``pme_top``, A0
+     - +23.4 ps
+     - +40.0 ps
+     - +38.7 / +39.0 ps
+     - 8 s, 0.43 GB
+   * - ``pme_bank``, D0
+     - +9.1 ps
+     - +18.9 ps
+     - +10.8 / +18.6 ps
+     - 21 s, 0.71 GB
+   * - ``pme_result``, D0
+     - +38.6 ps
+     - +20.2 ps
+     - +43.5 / +24.7 ps
+     - 15 s, 0.57 GB
+   * - ``pme_top``, D0
+     - +26.9 ps
+     - +43.2 ps
+     - +42.5 / +43.1 ps
+     - 9 s, 0.44 GB
 
 Every net with a load has its parasitics.
+The drivers without parasitics drive nothing.
+They are nine in A0's bank (six ``INVx1`` and three full-adder carry outputs) and five in each top (the port buffers of the unread inputs ``axi_wstrb`` and ``scan_mode``).
+D0's bank has nine ``INVx1`` and its result partition seven, and D0 adds every output of its unused spare cells, 648 in the bank, 372 in the result partition and 1,260 in the top.
+The timer warns 30 times about the kit's three ``SIMPLE`` Liberty files, which have timing groups on output pins, and once more for each top, because the ``axi_clk`` pin has no path from ``core_clk``.
 The ``axi_clk`` warning is expected, because the divider stands outside the slice.
-Apart from it, the timer only warns 30 times about the kit's three ``SIMPLE`` Liberty files, which have timing groups on output pins.
 
-The top's slacks lie within 1 ps of its sign-off at SS in run 18 (+65.9 ps and +32.5 ps).
-The bank's setup slack is 8.1 ps below its sign-off's +30.1 ps, on the same path from ``bc_valid``.
+The A0 top's setup slack lies 15.3 ps below its sign-off's, on the same path from ``u_axi.xfer_req`` to ``u_bridge.rb_wdata[30]``, and its hold slack 1.0 ps above.
+The difference comes from the extraction, because the hand-off SPEF is the flow's own and not the sign-off's.
+Read with the sign-off's SS parasitics (``build/signoff/pme_top/parasitics/SS.spef``) in place of the hand-off SPEF, the same script gives the sign-off's +38.7 ps and +39.0 ps.
+With the sign-off's parasitics the D0 partitions give their sign-off figures too, setup and hold, and the D0 top gives +41.9 ps and +43.0 ps.
+The hand-off SPEF gives less setup slack than the sign-off's parasitics on every level read here except A0's bank, where it gives 0.7 ps more.
+
+The bank's setup slack in A0 is 8.1 ps below its sign-off's +30.1 ps, on the same path from ``bc_valid``, and here the cause is the reference pin.
 The written SDC fixes the reference pin of the bank's port budgets, a register clock pin at the mean arrival, as the session that writes the views found it (``u_prefix_array.hit[104]$_SDFF_PP0_/CLK``).
 That pin arrives 10.1 ps later at SS than the sign-off's choice, ``u_compare.slot0[138]$_DFFE_PP_/CLK``, and against the sign-off's pin the read-back gives +32.0 ps.
 The pin is the register nearest the mean arrival in the layout tool's timer, and timers differ by a few picoseconds for each register. OpenSTA, on the hand-off netlist and SPEF without derates, puts ``hit[104]`` 4.5 ps after the mean of the bank's registers at SS and ``slot0[138]`` 1.3 ps before it.
 Where your budgets must match the sign-off's, time the bank against ``u_compare.slot0[138]$_DFFE_PP_/CLK``.
-The reference pins in the top's written SDC arrive within 3.7 ps of the sign-off's.
+The reference pins in the A0 top's written SDC arrive within 1.5 ps of the sign-off's, and D0's partitions use the sign-off's own pins (see `Revision D0`_).
 
 Open items
 ----------
 
-Release 1.3 describes every revision from run 24, and no revision is signed off in full at the top.
-In run 24 the bank and the result partition give SIGNOFF PASS in A0, B0 and D0, and in run 18 the A0 and B0 partitions passed the sign-off's release bars too, which allow nothing open.
-The top stands at SIGNOFF OPEN in A0 to D0, on its ir and drc checks alone, which are faults of the sign-off command and are listed in ``signoff/pending`` with reasons that begin with ``tool:``.
-``make flat-ir`` stands in for the ir check and ``make nested-pins`` for the drc check, and both pass on A0 to D0 and were not run on E0.
-D0's figures are in `Revision D0`_, where its top reads 1.75% and 1.96% in the ir check and 3,304 M4.W.3 markers in the drc check.
-E0's top meets setup and hold but gives SIGNOFF FAIL on the stale pending row of run 23's setup miss, as well as ir and drc open as at D0 (`Revision E0`_).
-``make REV=d0 partition-budgets`` fails, because the verdict group of the result partition takes 488.3 ps against its 450 ps and the read responses of three banks (``rb_rdata``, ``rb_ack``) take 452.3 ps to 626.2 ps against 450 ps, and the verdict group is listed in ``signoff/pending``.
+Release 1.3 describes every revision from run 25, and no revision is signed off in full at the top.
+In run 25 the bank and the result partition give SIGNOFF PASS in A0, B0 and D0, and in run 18 the A0 and B0 partitions passed the sign-off's release bars too, which allow nothing open.
+The top stands at SIGNOFF OPEN in every revision, A0 to E0, on its ir and drc checks alone, which are faults of the sign-off command and are listed in ``signoff/pending`` with reasons that begin with ``tool:``.
+``make flat-ir`` stands in for the ir check and ``make nested-pins`` for the drc check, and both pass on all five revisions.
+``make REV=d0 partition-budgets`` fails, because the verdict group of the result partition takes 488.3 ps against its 450 ps and the read responses of three banks (``rb_rdata``, ``rb_ack``) take 452.3 ps to 626.2 ps against 450 ps.
+``make REV=e0 partition-budgets`` fails on the same groups, and both groups are listed in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -1071,7 +1179,7 @@ The slacks are the sign-off's worst in ``func``, each revision with its own hold
 The B0 runs also passed the frozen check, which holds the ECO to at most 4% of the instances added or resized and 2% moved, and C0's passed it with B0's top as its start, placement frozen and the tie cell of the response ports as the only exception.
 The top's worst data transition at SS is 73.5 ps in B0 against B0's 120 ps.
 
-Hold buffers take 5.72% of the top's cell area in A0 (1,590 cells, 116.2 um²), 6.41% in B0 and C0 (1,845 cells, 131.1 um²) and 5.94% in D0 (1,977 cells, 139.0 um²), against the specification's limit of under 8% (run 24).
+Hold buffers take 5.72% of the top's cell area in A0 (1,590 cells, 116.2 um²), 6.41% in B0 and C0 (1,845 cells, 131.1 um²) and 5.94% in D0 and E0 (1,977 cells, 139.0 um²), against the specification's limit of under 8%.
 Since run 18 the top's hold repair may use the kit's delay cells ``HB1xp67`` to ``HB4xp67`` (RVT), which the flow bars elsewhere.
 
 .. list-table::
@@ -1079,7 +1187,7 @@ Since run 18 the top's hold repair may use the kit's delay cells ``HB1xp67`` to 
 
    * - Item
      - Revision
-     - Figure in run 24
+     - Figure in run 25
      - Cause, and what stands in
    * - The top's static IR drop in the sign-off
      - A0, B0 and C0
@@ -1088,7 +1196,7 @@ Since run 18 the top's hold repair may use the kit's delay cells ``HB1xp67`` to 
    * - The top's DRC rule M4.W.3
      - A0 to E0
      - 3,510 (A0), 3,614 (B0), 3,718 (C0), 3,304 (D0) and 3,304 (E0) markers in the 232 windows that the check draws
-     - The top's DRC draws the SRAMs nested in the partitions' GDS without their LEF pins, so the partitions' via landings on the SRAM supply rails stand alone, a fault of the command. ``make nested-pins`` stands in, and it passes on A0 to D0 and was not run on E0. The partitions' own DRC passes in A0 and B0
+     - The top's DRC draws the SRAMs nested in the partitions' GDS without their LEF pins, so the partitions' via landings on the SRAM supply rails stand alone, a fault of the command. ``make nested-pins`` stands in, and it passes on A0 to E0. The partitions' own DRC passes in A0, B0 and D0
    * - Timing views extracted without coupling capacitance
      - A0 and B0
      - about 1 ps of the bank's insertion delay at SS
@@ -1097,7 +1205,31 @@ Since run 18 the top's hold repair may use the kit's delay cells ``HB1xp67`` to 
 The sign-off's drc does not check the whole die.
 On ASAP7 it runs the deck on a random sample of the die's 10 um windows, 37 of the 182 windows of each partition and 232 of the top's 1,160, in every revision, and its report says so.
 Four other draws on run 18's layouts (``--seed`` 11 to 14) found no judged marker at either partition in A0 or B0, and at the top only the known M4.W.3 class, 3,606, 2,664, 3,024 and 2,886 markers, every one on a nested SRAM supply pin.
-Over the five draws, 96 of the bank's 182 windows, 89 of the result partition's 182 and 576 (574 in B0) of the top's 1,160 were checked at least once.
+Over those four draws and the sign-off's own draw on run 18's layouts, 96 of the bank's 182 windows, 89 of the result partition's 182 and 576 (574 in B0) of the top's 1,160 were checked at least once.
 
-In run 24 ``make layout-checks`` passed 22 of 22 steps on A0, the self-tests included, ``make REV=b0 layout-checks`` 12 of 12 on B0, ``make REV=c0 layout-checks`` 15 of 15 on C0, the chain order against B0 and its self-test included, and ``make REV=d0 layout-checks`` 16 of 17 on D0, where partition-budgets failed. ``make REV=e0 layout-checks`` was not run.
+In run 25 ``make layout-checks`` passed 22 of 22 steps on A0, the self-tests included, ``make REV=b0 layout-checks`` 12 of 12 on B0, and ``make REV=c0 layout-checks`` 15 of 15 on C0, the chain order against B0 and its self-test included.
+``make REV=d0 layout-checks`` passed 16 of 17 steps on D0 and ``make REV=e0 layout-checks`` 15 of 16 on E0, where partition-budgets failed.
 Their steps are the scan shift through all 24 chains of the routed slice, flat timing across the levels, the floorplan and cell targets of every level, the partitions' clock insertion delays, the SRAM power, the nested SRAM pins and the flat IR drop.
+Flat timing in ``func`` gives the following worst slacks, setup at SS and hold at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Setup at SS
+     - Hold at FF
+   * - A0
+     - +38.3 ps
+     - +8.3 ps
+   * - B0
+     - +38.3 ps
+     - +3.3 ps
+   * - C0
+     - +37.6 ps
+     - +3.3 ps
+   * - D0
+     - +14.0 ps
+     - +6.4 ps
+   * - E0, run 26
+     - +3.5 ps
+     - +6.4 ps
