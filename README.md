@@ -78,7 +78,7 @@ Open:
 - `make REV=d0 partition-budgets` fails: on the routed D0 top the result partition's verdict outputs need 488.3 ps against the 450 ps in its constraints, and the read data of `u_bank0`, `u_bank2` and `u_bank3` 508.5, 452.3 and 626.2 ps against 450 ps (E0 alike). A derived verdict budget of 505 ps left global-route overflow in twelve layouts ([runs/24](runs/24_axi_reset_rebuild.rst)), so the partition keeps 450 ps. On A0 to C0 six groups are over their budgets. Every such path meets in the tops' sign-off and in flat timing, and the released partitions are not changed.
 - R20 of the third design review (the result partition's verdict and scan pins are not held to the logic column), in every revision: held there in A0, global routing overflowed by 3 tracks, and D0 keeps A0's pin placement (D5).
 - The B0 and C0 sign-off configurations can't restate B0's 10 ps and 120 ps, since the locked limits already set A0's values; B0's constraints carry them, and the slack and electrical checks time those. D0's locked limits state them.
-- Weaknesses. The partitions' `.latency` files give the clock insertion delay behind an ideal edge at the clock pin, about 11 ps below the sign-off's figure, because the views are written without the driving cells. The hand-off SDC of the A0 and B0 bank fixes its port budgets to the register that the layout tool's timer found, so read back in OpenSTA its setup is lower than the sign-off's. The sign-off's mutation check still lists the proved mutants as survivors, and three proofs rest on an environment that the top gives but that is assumed (`done_reset`, `aligned_request`, `store_full`). Only 2 of the 20 reset phases of the directed test `readies_in_reset` catch the third fault of release 1.3. The 40-cycle AXI4-Lite bound leaves out the cycles in which a core reset holds an access (55 to 56 cycles with a reset of 100 cycles).
+- Weaknesses. The partitions' `.latency` files give the clock insertion delay behind an ideal edge at the clock pin, about 11 ps below the sign-off's figure, because the views are written without the driving cells. The hand-off SDC of the A0 and B0 bank fixes its port budgets to the register that the layout tool's timer found, so read back in OpenSTA its setup is +22.0 ps where the sign-off gives +30.1 ps. The hand-off SPEF is the flow's own extraction, and read back with it the A0 top's setup is +23.4 ps where the sign-off's parasitics give +38.7 ps, on the path from `u_axi.xfer_req` into `u_bridge` (run 25, [doc/integration.rst](doc/integration.rst)). The sign-off's mutation check still lists the proved mutants as survivors, and three proofs rest on an environment that the top gives but that is assumed (`done_reset`, `aligned_request`, `store_full`). Only 2 of the 20 reset phases of the directed test `readies_in_reset` catch the third fault of release 1.3. The 40-cycle AXI4-Lite bound leaves out the cycles in which a core reset holds an access (55 to 56 cycles with a reset of 100 cycles).
 
 ## How to build and test
 
