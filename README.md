@@ -56,7 +56,7 @@ The setup, hold, power and IR figures are estimates, since the SRAM and register
 | Utilization at the floorplan | bank 50%, result 54% | bank 49.5%, result 53.9% (widths rounded to whole sites) | frozen | frozen | bank 50%, result 54%, with spares | D0's |
 | Die area | bank 16,450 to 16,960 um², result 15,200 to 16,280, top 109,000 to 112,000 | bank 16,791, result 15,879, top 111,285 | frozen | frozen | bank 16,934, result 16,045, top 111,285 | D0's |
 | Cells, synthesized | bank 28,000, result 18,000, top 8,000 (ceilings twice that) | bank 25,962, result 15,175, top 4,140 | the same netlists | top 4,143 | bank 26,523, result 15,901, top 4,115 | top 4,148 |
-| Spare cells | about 2% of a partition's cells, one group within 20 um of every cell, four or more by the AXI4-Lite slave and bridge | | | | bank 54 groups (1.89%), result 31 groups (1.83%), top 95 groups, six by the slave and bridge | 54 used |
+| Spare cells | about 2% of a partition's cells, one group within 20 um of every cell, four or more by the AXI4-Lite slave and bridge | | | | bank 54 groups (1.89%), result 31 groups (1.83%), top 95 groups, six by the slave and bridge | 54 used, 1,311 left in the top |
 | Line and branch coverage | at least 90% | 99.71% lines, 99.66% branches | the same RTL | the same on the patched RTL | the same on the patched RTL | 99.71% lines, 99.66% branches |
 
 ## Closed and open
@@ -74,7 +74,7 @@ Open:
 
 - The top's ir check, in every revision (`tool:` in `signoff/pending`). It attaches each partition's whole power to one node at `u_result` and reads 3.82% (VDD) and 4.30% (VSS) in A0 to C0 and 1.75% and 1.96% in D0 and E0, against 1.2%. `make flat-ir` stands in with every partition's cells, macros and grid in place and passes (table above).
 - The top's drc item `rule/M4.W.3`, in every revision (`tool:` in `signoff/pending`). The top's DRC draws the SRAMs nested in the partitions' GDS without their LEF pins, so the partitions' M4 via landings on the SRAM supply rails stand alone. `make nested-pins` stands in and finds every marker on such a rail, and the partitions' own runs, which add the pins, pass drc.
-- The sign-off's drc checks a sample of 10 um windows. With two more draws (`--seed` 41 and 42), 471 of the A0 top's 1,160 windows and 466 of the D0 top's have been checked at least once in run 25, with no judged marker outside the M4.W.3 class; the B0, C0 and E0 tops and the partitions had only the sign-off's draw in runs 25 and 26.
+- The sign-off's drc checks a sample of 10 um windows. With two more draws (`--seed` 41 and 42), 471 of the A0 top's 1,160 windows and 466 of the D0 top's have been checked at least once in run 25, with no judged marker outside the M4.W.3 class; one more draw each brought the B0, C0 and E0 tops to 366, 366 and 365 windows and the D0 bank and result partition to 60 and 59 of 182, with no judged marker in the partitions ([runs/25](runs/25_clean_rebuild.rst)). Most windows of every level have never been checked.
 - `make REV=d0 partition-budgets` fails: on the routed D0 top the result partition's verdict outputs need 488.3 ps against the 450 ps in its constraints, and the read data of `u_bank0`, `u_bank2` and `u_bank3` 508.5, 452.3 and 626.2 ps against 450 ps (E0 alike). A derived verdict budget of 505 ps left global-route overflow in twelve layouts ([runs/24](runs/24_axi_reset_rebuild.rst)), so the partition keeps 450 ps. On A0 to C0 six groups are over their budgets. Every such path meets in the tops' sign-off and in flat timing, and the released partitions are not changed.
 - R20 of the third design review (the result partition's verdict and scan pins are not held to the logic column), in every revision: held there in A0, global routing overflowed by 3 tracks, and D0 keeps A0's pin placement (D5).
 - The B0 and C0 sign-off configurations can't restate B0's 10 ps and 120 ps, since the locked limits already set A0's values; B0's constraints carry them, and the slack and electrical checks time those. D0's locked limits state them.
