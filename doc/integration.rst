@@ -1153,7 +1153,7 @@ In run 25 the bank and the result partition give SIGNOFF PASS in A0, B0 and D0, 
 The top stands at SIGNOFF OPEN in every revision, A0 to E0, on its ir and drc checks alone, which are faults of the sign-off command and are listed in ``signoff/pending`` with reasons that begin with ``tool:``.
 ``make flat-ir`` stands in for the ir check and ``make nested-pins`` for the drc check, and both pass on all five revisions.
 ``make REV=d0 partition-budgets`` fails, because the verdict group of the result partition takes 488.3 ps against its 450 ps and the read responses of three banks (``rb_rdata``, ``rb_ack``) take 452.3 ps to 626.2 ps against 450 ps.
-``make REV=e0 partition-budgets`` fails on the same groups, and both groups are listed in ``signoff/pending``.
+``make REV=e0 partition-budgets`` fails on the verdict group and on the read responses of ``u_bank0`` and ``u_bank3`` (run 26), and both groups are listed in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -1206,6 +1206,7 @@ The sign-off's drc does not check the whole die.
 On ASAP7 it runs the deck on a random sample of the die's 10 um windows, 37 of the 182 windows of each partition and 232 of the top's 1,160, in every revision, and its report says so.
 Four other draws on run 18's layouts (``--seed`` 11 to 14) found no judged marker at either partition in A0 or B0, and at the top only the known M4.W.3 class, 3,606, 2,664, 3,024 and 2,886 markers, every one on a nested SRAM supply pin.
 Over those four draws and the sign-off's own draw on run 18's layouts, 96 of the bank's 182 windows, 89 of the result partition's 182 and 576 (574 in B0) of the top's 1,160 were checked at least once.
+On run 25's tops, two more draws (``--seed`` 41 and 42) bring the windows checked at least once to 471 of the A0 top's 1,160 and 466 of the D0 top's, and one more draw (``--seed`` 41) to 366 on the B0 and C0 tops, 365 on run 26's E0 top, and 60 and 59 of 182 on the D0 bank and result partition. Every judged marker at the tops is an M4.W.3 marker on a nested SRAM supply pin, and the D0 partitions have none.
 
 In run 25 ``make layout-checks`` passed 22 of 22 steps on A0, the self-tests included, ``make REV=b0 layout-checks`` 12 of 12 on B0, and ``make REV=c0 layout-checks`` 15 of 15 on C0, the chain order against B0 and its self-test included.
 ``make REV=d0 layout-checks`` passed 16 of 17 steps on D0 and ``make REV=e0 layout-checks`` 15 of 16 on E0, where partition-budgets failed.

@@ -28,7 +28,7 @@ E0's stage and the hash seed
 ----------------------------
 
 E0's top came out of run 25 with +6.2 ps of setup and +8.1 ps of hold, where run 24 gave +7.0 ps and +8.2 ps.
-The stage was run again on the same D0 top, and it mapped the lock onto different spares (the net ``_01089_`` went to ``spare_104_nand2_1`` in place of ``spare_077_nand2_0``), while the logs of its four passes matched line for line.
+The stage was run again on the same D0 top, and it mapped the lock onto different spares (the net ``_01089_`` went to ``spare_104_nand2_1`` in place of ``spare_077_nand2_0``), while the stage's own messages of its four passes matched line for line and only the router's lines differed.
 The mapper alone, run four times on the same inputs with ``PYTHONHASHSEED`` 0 to 3, wrote two different plans, which followed the seed.
 Its placement cost is a floating-point sum over a set of signal names, whose order follows the hash seed, so the annealing's comparisons could go either way on a rounding difference.
 Commit 7ab8fb1 sums the cost in name order.
