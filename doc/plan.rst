@@ -232,9 +232,11 @@ Clocks, resets and modes
      - 0.909 ns
      - Pass-through bus only, asynchronous to both other clocks
 
-Each clock has its own active-low reset, which is asserted and released through a synchronizer of two plain scan flops and one more flop behind it, and then used as a synchronous reset.
+Each clock has its own active-low reset, which is asserted and released through a synchronizer of two plain scan flops and then used as a synchronous reset.
 ASAP7 has no scan flop with an asynchronous reset, and an asynchronous assertion would let a port accept a word in the cycle its logic is cleared.
-The synchronizer's output takes the domain's ready and valid outputs low and the flop behind it resets the logic, so no port accepts a transfer while the logic behind it is in reset.
+The second flop takes the domain's ready and valid outputs low, and the flops behind it reset the logic, so no port accepts a transfer at an edge at which the logic behind it is reset.
+For ``axi_clk`` and ``pb_clk`` that is one flop.
+For ``core_clk`` the logic enters reset one cycle after the third flop falls and leaves it when the third flop rises, so that the AXI4-Lite readies, registered in ``axi_clk``, are low first.
 The ports are gated from the second flop, not the first, because the first may be metastable and must feed nothing but the second (the sign-off crossing check failed the first design, which gated the ports from the first flop).
 The partitions take ``core_clk`` and the synchronized core reset only.
 

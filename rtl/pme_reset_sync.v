@@ -1,7 +1,8 @@
 // Reset synchronizer
 
 module pme_reset_sync #(
-  // 1 to reset the logic one cycle after the ports close
+  // 1 to reset the logic two cycles after the ports close, rather than one,
+  // and release it at the same edge as with 0
   parameter integer HOLD = 0
 ) (
   input  wire clk,
